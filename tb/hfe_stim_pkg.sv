@@ -31,6 +31,7 @@ package hfe_stim_pkg;
     logic [255:0] word[64];
     int           hdr_len[64];
     logic [5:0]   tmap[4][32];
+    logic [31:0]  centry[4];
 
     // type indices of each class, by use
     int           clean_types[4][$];
@@ -153,10 +154,12 @@ package hfe_stim_pkg;
         put(t, o, s);
       end
 
-      // type maps
-      for (int c = 0; c < 4; c++)
+      // class entries and type maps
+      for (int c = 0; c < 4; c++) begin
+        centry[c] = std_class(c);
         for (int i = 0; i < 32; i++)
           tmap[c][i] = 6'd0;
+      end
       tmap[0][0] = 6;
       tmap[0][4] = 1;
       tmap[0][5] = 2;
@@ -249,7 +252,7 @@ package hfe_stim_pkg;
     endfunction
 
     function int template_of(int ti);
-      if (cls == 2)
+      if (!type_en(lib.centry[cls]))
         return base;
       return int'(lib.tmap[cls][ti]);
     endfunction
@@ -268,7 +271,7 @@ package hfe_stim_pkg;
       int          endo;
       int          len;
       int          start;
-      ce = std_class(cls);
+      ce = lib.centry[cls];
       endo = len_off(ce) + len_size(ce) + 1;
       lmax = (len_size(ce) == 3) ? 32'h7FFF_FFFF : (1 << (8 * (len_size(ce) + 1))) - 1;
       v = len_target - len_adj(ce);
@@ -337,7 +340,7 @@ package hfe_stim_pkg;
       int ti;
       int t;
       int len;
-      ce = std_class(cls);
+      ce = lib.centry[cls];
       case (mode)
         MODE_FULL64: begin
           ti = (cls == 0) ? 7 : lib.clean_types[cls][0];

@@ -397,6 +397,7 @@ module hfe_tb;
   logic [7:0] prev_in_data = 8'h00;
   int       prev_core_low_ring = 0;
   bit       ring_reset_seen = 0;
+  bit       cut_open = 0;
   event     frame_start;
 
   always @(posedge ring_clk) begin
@@ -435,6 +436,15 @@ module hfe_tb;
 
     if (debug_ring && (ring_in_frame || ring_out_frame))
       $display("ringedge %0d: in %b %02h out %b %02h", rcycle, ring_in_frame, ring_in_data, ring_out_frame, ring_out_data);
+
+    // A ring reset alone cuts the frame in passage, and no later byte of
+    // it leaves, before or after the release, until ring_in_frame falls.
+    if (model != null && cut_open && prev_in_frame && ring_out_frame === 1'b1)
+      fail($sformatf("ring cycle %0d: a byte of a frame cut by a ring reset left the node (ring reset released %0d cycles ago)", rcycle, ring_since_rise));
+    if (!ring_in_frame || !rst_n)
+      cut_open = 0;
+    else if (ring_low >= 5 && core_quiet_ring > ring_low + 8)
+      cut_open = 1;
 
     // pair the output with the input of the cycle before
     if (prev_in_frame) begin
@@ -482,6 +492,7 @@ module hfe_tb;
     int           shorten;
     bit           high;
     int           gap;
+    bit           dropped;
   } cmd_t;
 
   cmd_t     unconfirmed;
@@ -511,6 +522,7 @@ module hfe_tb;
     c.shorten = 0;
     c.high = 0;
     c.gap = 1;
+    c.dropped = 0;
     return c;
   endfunction
 
@@ -649,7 +661,7 @@ module hfe_tb;
     addressed = (c.hop == 0) && (c.kind != K_RAW) && (c.shorten == 0);
     build_frame(c, fr);
     ep0 = reset_epoch;
-    if (addressed && c.kind == K_CI)
+    if (addressed && c.kind == K_CI && !c.dropped)
       model.init_start(c.flow, 2'(c.cls), 6'(c.base));
     ring_send(fr, c.gap, res);
     affected = res.disturbed || (reset_epoch != ep0);
@@ -690,7 +702,7 @@ module hfe_tb;
       ring_busy_count++;
     if (debug_ring)
       $display("ring %0t: cmd %0d hop %0d len %0d status %0d affected %0d", $realtime, c.kind, c.hop, fr.size(), st, affected);
-    if (!addressed)
+    if (!addressed || c.dropped)
       return;
 
     if (!affected) begin
@@ -1036,7 +1048,7 @@ module hfe_tb;
 
   task automatic load_classes(bit all_types);
     for (int k = 0; k < 4; k++)
-      write_class(k, std_class(k));
+      write_class(k, lib.centry[k]);
     for (int k = 0; k < 4; k++) begin
       if (k == 2 && !all_types) begin
         write_type(k, 0, lib.tmap[k][0]);
@@ -1099,7 +1111,7 @@ module hfe_tb;
              model.beats_seen, model.records_seen, ring_frames_sent, ring_busy_count, cycle);
   endtask
 
-  task automatic print_rate();
+  task automatic print_rate(real least_pct);
     real pct;
     if (meas_offered == 0) begin
       fail("no beat offered in the measured phase");
@@ -1108,6 +1120,8 @@ module hfe_tb;
     pct = 100.0 * meas_accepted / meas_offered;
     $display("measured: %0d beats accepted over %0d offered cycles", meas_accepted, meas_offered);
     $display("FIGURE beat_rate_pct %0.2f", pct);
+    if (pct < least_pct)
+      fail($sformatf("beat rate %0.2f%% is below the %0.0f%% that this traffic must reach", pct, least_pct));
   endtask
 
   // ----------------------------------------------------------------
@@ -1167,8 +1181,10 @@ module hfe_tb;
     if (model.failed)
       return;
     $display("segments %0d, beats with extra passes %0d", nseg, model.contention_beats);
-    print_rate();
+    print_rate(100.0);
     $display("FIGURE latency_cycles %0d", model.max_latency);
+    if (model.max_latency > 8)
+      fail($sformatf("latency of %0d cycles without contention, where 8 is the most", model.max_latency));
   endtask
 
   // ----------------------------------------------------------------
@@ -1233,7 +1249,7 @@ module hfe_tb;
     finish_test();
     if (model.failed)
       return;
-    print_rate();
+    print_rate(50.0);
   endtask
 
   // ----------------------------------------------------------------
@@ -1249,6 +1265,8 @@ module hfe_tb;
     int full_b;
     int heavy_x;
     int heavy_y;
+    int alias_base;
+    bit alias_free;
     taken[0] = 1;
     taken[4] = 1;
     add_flow(0, 0, 0, MODE_CLEAN);
@@ -1275,6 +1293,22 @@ module hfe_tb;
     fl.push_back(full_b);
     fl.push_back(heavy_x);
     fl.push_back(heavy_y);
+
+    // one flow and the ten flows whose IDs differ from it in one bit
+    do begin
+      alias_base = rng.below(1024);
+      alias_free = !taken.exists(alias_base);
+      for (int b = 0; b < 10; b++)
+        if (taken.exists(alias_base ^ (1 << b)))
+          alias_free = 0;
+    end while (!alias_free);
+    for (int b = -1; b < 10; b++) begin
+      int f;
+      f = (b < 0) ? alias_base : alias_base ^ (1 << b);
+      taken[f] = 1;
+      add_flow(f, (b < 0) ? 0 : 1, 0, MODE_RANDOM);
+      fl.push_back(f);
+    end
     power_up();
     std_template_list(tl);
     load_templates(tl);
@@ -1386,6 +1420,29 @@ module hfe_tb;
       wait_quiet();
     end
     ready_mode = 0;
+
+    // A segment start enters R2 while a flow one ID bit away writes back,
+    // and its own context has long drained to the bank. The two flows
+    // differ in class and stop in the middle of their PDUs, so that their
+    // contexts always differ. Up to three write-backs of the same bank wait
+    // ahead of the first flow's, because every cycle of the pattern reads
+    // that bank, so its write-back lands in each buffer entry in turn.
+    for (int ahead = 0; ahead < 4; ahead++)
+      for (int b = 0; b < 10; b++) begin
+        int early;
+        int late;
+        int bk;
+        early = (b % 2) ? alias_base : alias_base ^ (1 << b);
+        late = early ^ (1 << b);
+        bk = early % 4;
+        wait_quiet();
+        for (int j = 0; j < ahead; j++)
+          push_seg(bank_flows[bk][j], 1, 0);
+        push_seg(early, 1, 0);
+        for (int j = 3; j < 6; j++)
+          push_seg(bank_flows[bk][j], 1, 0);
+        push_seg(late, rng.range(1, 2), 0);
+      end
     finish_test();
   endtask
 
@@ -1583,7 +1640,7 @@ module hfe_tb;
           end else if (what == 2) begin
             int k;
             k = rng.below(4);
-            write_class(k, std_class(k));
+            write_class(k, lib.centry[k]);
           end else if (what == 3) begin
             read_template(tl[rng.below(tl.size())]);
           end else begin
@@ -1719,9 +1776,23 @@ module hfe_tb;
   // Test: ring frames and commands
   // ----------------------------------------------------------------
 
+  // One PDU of the given type index, cut as in the clean streams; gives
+  // the number of beats it takes.
+  function automatic int typed_pdu(int f, int ti);
+    int t;
+    int len;
+    int cuts_had;
+    t = gens[f].template_of(ti);
+    cuts_had = gens[f].cuts.size();
+    len = gens[f].put_pdu(ti, lib.hdr_len[t] + rng.range(0, 40));
+    gens[f].clean_cuts(t, len, type_off(lib.centry[gens[f].cls]) + 1);
+    return gens[f].cuts.size() - cuts_had;
+  endfunction
+
   task automatic test_ring();
     bit taken[int];
     int fl[$];
+    int table_flows[$];
     int st;
     cmd_t c;
     int unknown_cmds[$];
@@ -1828,7 +1899,7 @@ module hfe_tb;
       lib.tmap[3][6 + (i % 8)] = 6'(t);
       c = cmd_new(K_CW);
       c.cls = 3;
-      c.entry = std_class(3);
+      c.entry = lib.centry[3];
       c.entry[31:24] = rng.byte8();
       c.extra = rng.range(1, 6);
       c.high = 1;
@@ -1875,13 +1946,45 @@ module hfe_tb;
       ring_do(c, st);
       if (st != ST_BUSY)
         fail("template read of another template was not marked busy");
-      write_class(1, std_class(1));
+      write_class(1, lib.centry[1]);
       read_template(b);
       c.tnum = b;
       ring_do(c, st);
       if (st != ST_BUSY)
         fail("template read after its data was taken was not marked busy");
       read_template(a);
+    end
+
+    // A short frame between a template read and its repeat is not
+    // executed, so the repeat still finds the data.
+    for (int i = 0; i < 8; i++) begin
+      cmd_t sc;
+      int   a;
+      int   kinds[$];
+      kinds = '{K_TW, K_CW, K_TM, K_CI};
+      a = rng.range(4, 63);
+      c = cmd_new(K_TR);
+      c.tnum = a;
+      ring_do(c, st);
+      if (st != ST_BUSY)
+        fail("first template read was not marked busy");
+      repeat (30) @(posedge ring_clk);
+      sc = cmd_new(kinds[i % 4]);
+      sc.shorten = rng.range(1, frame_len(sc.kind) - 3);
+      sc.tnum = a ^ 1;
+      sc.data = {rng.next(), rng.next(), rng.next(), rng.next()};
+      sc.cls = rng.below(4);
+      sc.entry = rng.next();
+      sc.tidx = (a + 1 + rng.below(30)) % 32;
+      sc.tval = rng.below(64);
+      sc.flow = (rng.below(16) << 6) | ((a ^ 1) & 63);
+      sc.base = rng.below(64);
+      ring_do(sc, st);
+      if (st != ST_PASS)
+        fail("short ring frame was not passed");
+      ring_do(c, st);
+      if (st != ST_DONE)
+        fail($sformatf("template read %0d after a short frame did not return its data", a));
     end
 
     // frames back to back, with traffic
@@ -1913,6 +2016,53 @@ module hfe_tb;
       fail("no ring frame was ever marked busy");
     for (int t = 0; t < 64; t++)
       read_template(t);
+    wait_quiet();
+
+    // Every class entry and type map entry gets its own value and is then
+    // used by traffic, so that a write that lands on a second entry shows.
+    // The classes cover the four length forms (little- and big-endian, one
+    // to four bytes) and all of them select templates by type byte.
+    lib.centry[0] = class_entry(0, 1, 0, 1, 3, 9, 8'h11);
+    lib.centry[1] = class_entry(7, 1, 1, 2, 4, -6, 8'h00);
+    lib.centry[2] = class_entry(3, 1, 0, 4, 1, 2, 8'hA5);
+    lib.centry[3] = class_entry(0, 1, 1, 1, 2, 0, 8'h00);
+    for (int k = 0; k < 4; k++)
+      write_class(k, lib.centry[k]);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 32; i++) begin
+        if (k == NOP_CLASS && i == NOP_INDEX)
+          lib.tmap[k][i] = 6'd0;
+        else
+          lib.tmap[k][i] = 6'(1 + (37 * (32 * k + i)) % 63);
+        write_type(k, i, lib.tmap[k][i]);
+      end
+    ring_sync();
+    for (int k = 0; k < 4; k++) begin
+      int f;
+      f = pick_new_flow(k, taken);
+      add_flow(f, k, 0, MODE_CLEAN);
+      table_flows.push_back(f);
+    end
+    init_all(table_flows);
+
+    // Every ring_sync writes the spare entry last, with 0, and no other
+    // entry maps to template 0.
+    for (int i = 0; i < 32; i++) begin
+      for (int k = 0; k < 4; k++)
+        if (!(k == NOP_CLASS && i == NOP_INDEX))
+          push_seg(table_flows[k], typed_pdu(table_flows[k], i), 0);
+      wait_q(16);
+    end
+    wait_quiet();
+
+    // Now the last class write is to class 0 and the last type map write is
+    // to another entry than the spare one, both with unchanged values.
+    write_class(0, lib.centry[0]);
+    write_type(0, 5, lib.tmap[0][5]);
+    cycles(300);
+    push_seg(table_flows[NOP_CLASS], typed_pdu(table_flows[NOP_CLASS], NOP_INDEX), 0);
+    for (int i = 0; i < 8; i++)
+      push_seg(table_flows[NOP_CLASS], typed_pdu(table_flows[NOP_CLASS], rng.below(32)), 0);
     finish_test();
   endtask
 
@@ -1943,7 +2093,7 @@ module hfe_tb;
   task automatic reload_after_core_reset(int fl[$]);
     int st;
     for (int k = 0; k < 4; k++)
-      write_class(k, std_class(k));
+      write_class(k, lib.centry[k]);
     foreach (fl[i])
       if (!model.usable(fl[i])) begin
         do
@@ -2103,6 +2253,10 @@ module hfe_tb;
       add_flow(f, 2, (i % 2) ? 16 : 17, (i < 8) ? MODE_CLEAN : MODE_RANDOM);
       fl.push_back(f);
     end
+    if (!taken.exists(0)) begin
+      add_flow(0, 2, 16, MODE_CLEAN);
+      fl.push_back(0);
+    end
     model.track_bank = 1;
 
     // both resets at their minimum length, from a random state
@@ -2220,6 +2374,91 @@ module hfe_tb;
       read_template(45);
       for (int j = 0; j < 10; j++)
         push_seg(fl[rng.below(16)], rng.range(1, 3), 0);
+      settle_flows(fl);
+    end
+
+    // a ring reset alone in the middle of a frame, released before its end
+    for (int ep = 0; ep < 4; ep++) begin
+      cmd_t c;
+      c = cmd_new(K_TW);
+      c.tnum = 45;
+      c.data = lib.word[45];
+      fork
+        ring_do(c, st);
+        begin
+          @(frame_start);
+          #((4 + 6 * ep) * RING_PERIOD + 0.9);
+          reset_pulse(0, 1, min_reset_ns);
+        end
+      join
+      write_template(45, lib.word[45]);
+      ring_sync();
+    end
+
+    // A context initialization whose bubble waits behind a window of
+    // sixteen 4-byte PDUs, while R3 takes a pass for each header, is
+    // discarded by a ring reset, so its flow keeps its context. The
+    // command frame goes out while the window's beat is being accepted,
+    // and the reset falls a few cycles after the frame's status byte,
+    // long before the last header pass.
+    for (int ep = 0; ep < 4; ep++) begin
+      cmd_t c;
+      int   window_flow;
+      int   target;
+      window_flow = pick_new_flow(ep, taken);
+      add_flow(window_flow, 3, 0, MODE_CLEAN);
+      do
+        init_flow(window_flow, 3, 0, st);
+      while (st != ST_DONE);
+      gens[window_flow].restart();
+      ring_sync();
+      for (int i = 0; i < 15; i++)
+        direct_pdu(window_flow, 0, 4, '{});
+      direct_pdu(window_flow, 0, 4, '{64});
+      target = fl[4 + ep];
+      push_seg(target, 1, 0);
+      wait_quiet();
+      c = cmd_new(K_CI);
+      c.flow = target;
+      c.cls = 3;
+      c.base = 17;
+      c.dropped = 1;
+      fork
+        ring_do(c, st);
+        begin
+          @(frame_start);
+          repeat (5) @(posedge ring_clk);
+          #(RING_PERIOD - 6.0 * period_ns);
+          push_seg(window_flow, 1, 0);
+          @(posedge ring_clk);
+          #((3 + 2 * ep) * period_ns + 0.3);
+          reset_pulse(0, 1, min_reset_ns);
+        end
+      join
+      wait_empty(20);
+      ring_sync();
+      for (int j = 0; j < 3; j++) begin
+        push_seg(target, 1, 0);
+        push_seg(window_flow, 1, 0);
+      end
+      settle_flows(fl);
+    end
+
+    // The first beat after a core reset is a segment start whatever its
+    // flags. Flow 0 matches the cleared previous flow, and the last fetch
+    // before the reset is of another flow.
+    for (int ep = 0; ep < 4; ep++) begin
+      for (int j = 0; j < 8; j++)
+        push_seg(fl[rng.below(16)], rng.range(1, 3), 0);
+      push_seg((fl[1] != 0) ? fl[1] : fl[2], 1, 0);
+      wait_quiet();
+      reset_pulse(1, 0, min_reset_ns);
+      wait_empty(20);
+      reload_after_core_reset(fl);
+      push_beat(0, 0, ep % 2, 0, LAT_NONE);
+      push_beat(0, 0, 1, 0, LAT_NONE);
+      for (int j = 0; j < 6; j++)
+        push_seg(fl[rng.below(fl.size())], rng.range(1, 3), 0);
       settle_flows(fl);
     end
     ready_mode = 0;
