@@ -301,15 +301,28 @@ module hfe_desc
   logic [3:0]        rec_rank [NFIELD];
   logic [4:0]        rank_base;
 
-  // reach[i]: every field from the next index up to i has arrived
-  always_comb begin
-    logic run;
-    run = 1'b1;
-    for (int i = 0; i < NFIELD; i++) begin
-      run      = run & (r5_ok[i] | r5_below[i]);
-      reach[i] = run;
+  // reach[i]: every field from the next index up to i has arrived. The
+  // prefix AND is written as a four-level tree because a serial chain put
+  // sixteen gates in front of the R6 clock gate's enable.
+  localparam int REACH_LEVELS = $clog2(NFIELD);
+
+  logic [NFIELD-1:0] arrived;
+  logic [NFIELD-1:0] prefix [REACH_LEVELS+1];
+
+  assign arrived   = r5_ok | r5_below;
+  assign prefix[0] = arrived;
+
+  for (genvar l = 0; l < REACH_LEVELS; l++) begin : g_reach
+    for (genvar i = 0; i < NFIELD; i++) begin : g_bit
+      if (i >= (1 << l)) begin : g_and
+        assign prefix[l+1][i] = prefix[l][i] & prefix[l][i-(1<<l)];
+      end else begin : g_pass
+        assign prefix[l+1][i] = prefix[l][i];
+      end
     end
   end
+
+  assign reach = prefix[REACH_LEVELS];
 
   assign in_range = reach & ~r5_below & {NFIELD{r5_tmpl_ok}};
   assign rec      = in_range & r5_keep;

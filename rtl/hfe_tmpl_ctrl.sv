@@ -69,8 +69,9 @@ module hfe_tmpl_ctrl
   // Class table and type map
   // ---------------------------------------------------------------------------
   // Entries are written through a decode of the index. A part-select with a
-  // variable base becomes a shift in Yosys, and its written-back netlist then
-  // simulates in Verilator with only entry 0 ever written.
+  // variable base becomes a shift in Yosys, and the design as Yosys reads it,
+  // written back for the mutant check, then simulates in Verilator with only
+  // entry 0 ever written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       class_table <= '0;
