@@ -70,6 +70,7 @@ module hfe_merge
   logic [6:0]        in_count;
   logic [511:0]      in_beat;
   logic              skid_load;
+  logic              skid_capture;
   logic              skid_gclk;
   logic              skid_cmd;
   logic [2:0]        skid_op;
@@ -81,7 +82,8 @@ module hfe_merge
   logic [6:0]        skid_count;
   logic [511:0]      skid_beat;
 
-  assign skid_load = advance_front & r2_valid & ~advance_r3;
+  assign skid_load    = advance_front & r2_valid & ~advance_r3;
+  assign skid_capture = advance_front & r2_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -92,7 +94,11 @@ module hfe_merge
       skid_full <= skid_load;
   end
 
-  hfe_clock_gate u_cg_skid (.clk(clk), .en(skid_load), .scan_en(scan_en), .gclk(skid_gclk));
+  // The slot's data registers take every slot that leaves R2, whether or
+  // not R3 takes it as well, because skid_full alone says whether the data
+  // is used. Their clock gate's enable then leaves out advance_r3, which
+  // arrives too late for a gating check.
+  hfe_clock_gate u_cg_skid (.clk(clk), .en(skid_capture), .scan_en(scan_en), .gclk(skid_gclk));
 
   always_ff @(posedge skid_gclk) begin
     skid_cmd     <= r2_cmd;
