@@ -131,6 +131,17 @@ set read_hold [get_cells rd_data*]
 set_max_delay -ignore_clock_latency $crossing_bound -from $read_hold -to [get_clocks ring_clk]
 set_false_path -hold -from $read_hold -to [get_clocks ring_clk]
 
+# Chain 7's lockup latch (ring_clk) into the first clk flop of the
+# chain. The path runs only through the scan input, which scan_en = 0
+# deselects in this mode, so it takes the crossing bound like the other
+# paths between the clocks. The latch exists once the chains are
+# stitched.
+set lockup [get_cells -quiet scan_lockup_7]
+if {[llength $lockup] > 0} {
+    set_max_delay -ignore_clock_latency $crossing_bound -from $lockup -to [get_clocks clk]
+    set_false_path -hold -from $lockup -to [get_clocks clk]
+}
+
 # ==================================================================
 # Reset pins
 # ==================================================================

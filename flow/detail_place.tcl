@@ -10,7 +10,7 @@ file mkdir $reports
 
 source flow/platform.tcl
 hfe_read_libs
-read_db $out_dir/3_2_gpl.odb
+read_db $out_dir/3_3_scan_stitch.odb
 hfe_design_settings
 read_sdc constraints/hfe_func.sdc
 
@@ -38,7 +38,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/place_check.txt
 
-write_db $out_dir/3_3_place.odb
+write_db $out_dir/3_4_place.odb
 
 # ==================================================================
 # Reports

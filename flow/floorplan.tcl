@@ -23,8 +23,15 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 # Core size
 # ==================================================================
 
+# The outline was fixed at RTL freeze from the synthesized netlist of
+# that RTL (57,301 cells, 7,895.5 um2, with 9,983.0 um2 of macros): the
+# core area for 46% starting utilization, 38,866 um2, at a height of
+# 1.10 times the width, rounded to the steps below. The starting
+# utilization of the netlist in hand is recomputed and must stay within
+# one point of 46%.
+set core_width   187.920
+set core_height  207.360
 set target_util  0.46
-set aspect       1.10
 set core_margin  2.16
 set site         asap7sc7p5t
 set row_height   0.270
@@ -35,6 +42,10 @@ set site_width   0.054
 # bottom core edge keeps its M4 pins on the M4 track grid.
 set width_step   0.432
 set height_step  2.160
+if {abs($core_width / $width_step - round($core_width / $width_step)) > 1e-6 ||
+    abs($core_height / $height_step - round($core_height / $height_step)) > 1e-6} {
+    error "core $core_width x $core_height is off the $width_step x $height_step grid"
+}
 
 set cell_area  0.0
 set macro_area 0.0
@@ -50,20 +61,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area_target [expr {($cell_area + $macro_area) / $target_util}]
-set core_width  [expr {$width_step * round(sqrt($core_area_target / $aspect) / $width_step)}]
-set core_height [expr {$height_step * round($aspect * $core_width / $height_step)}]
-set core_area   [expr {$core_width * $core_height}]
-set start_util  [expr {($cell_area + $macro_area) / $core_area}]
+set core_area  [expr {$core_width * $core_height}]
+set start_util [expr {($cell_area + $macro_area) / $core_area}]
 
-puts "Core size derivation"
+puts "Core size"
 puts [format "  standard cells      %8d instances  %10.1f um2" $cell_count $cell_area]
 puts [format "  macros                                %10.1f um2" $macro_area]
-puts [format "  target utilization  %8.3f" $target_util]
-puts [format "  core area target    (cells + macros) / %.2f = %.1f um2" $target_util $core_area_target]
-puts [format "  core width          sqrt(area / %.2f) = %.3f, in steps of %.3f: %.3f um" \
-    $aspect [expr {sqrt($core_area_target / $aspect)}] $width_step $core_width]
-puts [format "  core height         %.2f x width in steps of %.3f: %.3f um" $aspect $height_step $core_height]
+puts [format "  core                %.3f x %.3f um = %.1f um2" $core_width $core_height $core_area]
 puts [format "  height : width      %.4f" [expr {$core_height / $core_width}]]
 puts [format "  starting utilization %.4f" $start_util]
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pnr.mk   floorplan, power grid, scan swap and placement
+# pnr.mk   floorplan to GDS, one stage at a time
 # ------------------------------------------------------------------
 #
 # A stage runs again only when the sha256 of its inputs changes or its
@@ -15,7 +15,7 @@ export BUILD THREADS
 PNR      := $(BUILD)/pnr
 OPENROAD := openroad -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: floorplan pdn scan-swap global-place place check-floorplan check-floorplan-bad
+.PHONY: floorplan pdn scan-swap global-place scan-stitch place cts global-route route final gds check-floorplan check-floorplan-bad
 
 # Runs stage $(1) with script $(2) unless its stamp holds the hash of files $(3).
 define pnr_stage
@@ -54,27 +54,75 @@ scan-swap: pdn
 global-place: scan-swap
 	$(call pnr_stage,3_2_gpl,flow/global_place.tcl,flow/global_place.tcl flow/platform.tcl constraints/hfe_func.sdc $(PNR)/3_1_scan_swap.stamp)
 
-place: global-place
-	$(call pnr_stage,3_3_place,flow/detail_place.tcl,flow/detail_place.tcl flow/platform.tcl constraints/hfe_func.sdc $(PNR)/3_2_gpl.stamp)
+scan-stitch: global-place
+	$(call pnr_stage,3_3_scan_stitch,flow/scan_stitch.tcl,flow/scan_stitch.tcl flow/platform.tcl constraints/hfe_func.sdc $(PNR)/3_2_gpl.stamp)
+
+place: scan-stitch
+	$(call pnr_stage,3_4_place,flow/detail_place.tcl,flow/detail_place.tcl flow/platform.tcl constraints/hfe_func.sdc $(PNR)/3_3_scan_stitch.stamp)
 	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/place_shapes.txt $(PNR)/reports/place.png
+
+cts: place
+	$(call pnr_stage,4_cts,flow/cts.tcl,flow/cts.tcl flow/platform.tcl constraints/hfe_func.sdc $(PNR)/3_4_place.stamp)
+
+global-route: cts
+	$(call pnr_stage,5_1_grt,flow/global_route.tcl,flow/global_route.tcl flow/platform.tcl constraints/hfe_func.sdc $(PNR)/4_cts.stamp)
+
+route: global-route
+	$(call pnr_stage,5_2_route,flow/detail_route.tcl,flow/detail_route.tcl flow/platform.tcl $(PNR)/5_1_grt.stamp)
+
+final: route
+	$(call pnr_stage,6_final,flow/final.tcl,flow/final.tcl flow/platform.tcl $(PNR)/5_2_route.stamp)
+
+# ==================================================================
+# GDS
+# ==================================================================
+
+# KLayout streams the DEF with the cells' GDS. The technology file is a
+# run-time copy of the platform's with the LEF paths of this build; the
+# SRAM abstracts have no GDS, so they stay empty cells, as in the
+# platform's own flow.
+ASAP7    := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds)
+GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+            $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+            $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeram7_64x256.lef
+
+gds: final
+	@hash=$$(cat $(PNR)/6_final.stamp | sha256sum | cut -c1-64); \
+	if [ -f $(PNR)/6_final.gds ] && [ -f $(PNR)/gds.stamp ] && [ "$$(cat $(PNR)/gds.stamp)" = "$$hash" ]; then \
+	    echo "gds: inputs unchanged"; \
+	else \
+	    rm -f $(PNR)/gds.stamp; \
+	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	        --template $(ASAP7)/KLayout/asap7.lyt --output $(PNR)/klayout.lyt \
+	        --lef-files $(GDS_LEFS) --reference-dir $(abspath $(PNR)) && \
+	    klayout -zz -rd design_name=hfe -rd in_def=$(PNR)/6_final.def \
+	        -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	        -rd out_file=$(PNR)/6_final.gds -rd tech_file=$(PNR)/klayout.lyt \
+	        -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(PNR)/logs/6_gds.log 2>&1 \
+	    || { tail -n 20 $(PNR)/logs/6_gds.log; echo "gds: failed"; exit 1; }; \
+	    echo $$hash > $(PNR)/gds.stamp; \
+	    echo "gds: $(PNR)/6_final.gds"; \
+	fi
 
 # ==================================================================
 # Checks
 # ==================================================================
 
 check-floorplan: place
-	CHECK_ODB=$(PNR)/3_3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(PNR)/3_4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject a copy with a pin on the wrong edge and a copy
-# with a signal wire on a reserved M7 track.
+# The check must reject a copy with a pin on the wrong edge, a copy
+# with a signal wire on a reserved M7 track and a copy with a broken
+# scan chain.
 check-floorplan-bad: place
-	@for fault in pin m7; do \
-	    FAULT=$$fault CHECK_ODB=$(PNR)/3_3_place.odb $(OPENROAD) tests/cases/check_floorplan_bad.tcl \
+	@for fault in pin m7 chain; do \
+	    FAULT=$$fault CHECK_ODB=$(PNR)/3_4_place.odb $(OPENROAD) tests/cases/check_floorplan_bad.tcl \
 	        > $(PNR)/logs/check_bad_$$fault.log 2>&1 || exit 1; \
 	    if CHECK_ODB=$(PNR)/check_bad/$$fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	        > $(PNR)/logs/check_bad_$$fault.txt 2>&1; then \
 	        echo "check_floorplan passed the faulty copy $$fault.odb"; \
 	        exit 1; \
 	    fi; \
-	    grep -E "FAIL .*(signal pins|reserved M7 track)" $(PNR)/logs/check_bad_$$fault.txt || exit 1; \
+	    grep -E "FAIL .*(signal pins|reserved M7 track|chains from scan_in)" $(PNR)/logs/check_bad_$$fault.txt || exit 1; \
 	done

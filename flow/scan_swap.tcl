@@ -114,7 +114,7 @@ proc tie_net_for {register} {
         }
     }
     set net [odb::dbNet_create $block "scan_si_tie_$tie_count"]
-    set tie [odb::dbInst_create $block $tie_master "scan_si_tie_$tie_count"]
+    set tie [odb::dbInst_create $block $tie_master "scan_si_tie_cell_$tie_count"]
     [$tie findITerm L] connect $net
     incr tie_count
     dict set tie_nets $register [list $net 1]

@@ -3,7 +3,7 @@
 # ==================================================================
 
 set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/pnr/3_3_place.odb"}]
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/pnr/3_4_place.odb"}]
 
 read_db $database
 
@@ -495,16 +495,157 @@ foreach inst [$block getInsts] {
         if {![from_scan_en $enable] || $input eq "NULL"} {
             lappend loose $name
         }
-    } elseif {![dict exists $allowed $name]} {
+    } elseif {![dict exists $allowed $name] && ![string match scan_lockup_* $name]} {
         lappend plain "$name ([[$inst getMaster] getName])"
     }
 }
 result [expr {[llength $plain] == 0}] \
-    "every flop is an SDFH scan flop but [dict size $allowed] synchronizer flops ($scan_flops scan, [llength $plain] other)"
+    "every flop is an SDFH scan flop but [dict size $allowed] synchronizer flops and the lockup latch ($scan_flops scan, [llength $plain] other)"
 foreach line [lrange $plain 0 9] {
     puts "      $line"
 }
 result [expr {[llength $loose] == 0}] "every scan flop has SE on scan_en and SI connected ([llength $loose] not)"
+
+# ==================================================================
+# Scan chains
+# ==================================================================
+
+# Each chain is traced from scan_in[i] to scan_out[i] through buffers
+# and inverters that repair added. From each element's output the next
+# element is the one scan input (SI of a scan flop, D of a lockup latch)
+# or the scan output port that the net reaches.
+set chain_count 8
+set ring_chain  7
+
+proc is_lockup {inst} {
+    return [string match scan_lockup_* [$inst getName]]
+}
+
+proc scan_loads {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFHx* $master] && $pin eq "SI"} {
+            lappend found [list inst $inst]
+        } elseif {[is_lockup $inst] && $pin eq "D"} {
+            lappend found [list inst $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$out getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Clock of a register: the port that its clock pin reaches back through
+# buffers, inverters and clock gates.
+proc clock_root {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            foreach pin {A CLK} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    return [clock_root [$input getNet]]
+                }
+            }
+        }
+    }
+    return none
+}
+
+set in_chain [dict create]
+set lengths  {}
+set chain_faults {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend chain_faults "chain $chain: scan_in\[$chain\] not connected"
+        lappend lengths 0
+        continue
+    }
+    set net    [$port getNet]
+    set flops  0
+    set clocks {}
+    set ended  0
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend chain_faults "chain $chain: [llength $loads] scan loads after $flops flops"
+            break
+        }
+        lassign [lindex $loads 0] kind target
+        if {$kind eq "port"} {
+            if {$target ne "scan_out\[$chain\]"} {
+                lappend chain_faults "chain $chain: ends on $target"
+            }
+            set ended 1
+            break
+        }
+        if {[dict exists $in_chain [$target getName]]} {
+            lappend chain_faults "chain $chain: [$target getName] already in a chain"
+            break
+        }
+        dict set in_chain [$target getName] $chain
+        set root [clock_root [[$target findITerm CLK] getNet]]
+        if {[is_lockup $target]} {
+            lappend clocks "latch:$root"
+            set net [[$target findITerm Q] getNet]
+        } else {
+            incr flops
+            if {[lindex $clocks end] ne $root} {
+                lappend clocks $root
+            }
+            set net [[$target findITerm QN] getNet]
+        }
+        if {$net eq "NULL"} {
+            lappend chain_faults "chain $chain: [$target getName] drives nothing"
+            break
+        }
+    }
+    lappend lengths $flops
+    if {$ended} {
+        set expected [expr {$chain == $ring_chain ? {ring_clk latch:ring_clk clk} : {clk}}]
+        if {$clocks ne $expected} {
+            lappend chain_faults "chain $chain: clock order $clocks, expected $expected"
+        }
+    }
+}
+
+set unchained 0
+foreach inst [$block getInsts] {
+    if {[string match SDFHx* [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]} {
+        incr unchained
+    }
+}
+result [expr {[llength $chain_faults] == 0}] \
+    "$chain_count chains from scan_in to scan_out, 0 to 6 on clk, 7 on ring_clk then a lockup latch then clk"
+foreach line [lrange $chain_faults 0 9] {
+    puts "      $line"
+}
+result [expr {$unchained == 0}] "every scan flop is in a chain ($unchained not)"
+set longest  [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+result [expr {$shortest > 0 && $longest - $shortest <= $longest / 100}] \
+    "chain lengths within 1% ($lengths)"
 
 # ==================================================================
 # Verdict

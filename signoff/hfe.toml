@@ -49,4 +49,9 @@ model = ["sim/fakeram7_64x256.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched after floorplan; the RTL ties scan_out low"
+reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_7"]
+reason = "lockup latch of chain 7 between its ring_clk and clk flops, open while ring_clk is low"

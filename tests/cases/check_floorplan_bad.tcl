@@ -3,7 +3,7 @@
 # ==================================================================
 
 set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/pnr/3_3_place.odb"}]
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/pnr/3_4_place.odb"}]
 set fault    $::env(FAULT)
 set out_dir  $build/pnr/check_bad
 file mkdir $out_dir
@@ -31,6 +31,24 @@ switch $fault {
         $encoder addPoint $x [ord::microns_to_dbu 100.0]
         $encoder addPoint $x [ord::microns_to_dbu 110.0]
         $encoder end
+    }
+    chain {
+        # Chain 3 cut at its tenth flop, whose scan input is tied low
+        set port [$block findBTerm {scan_in[3]}]
+        set net  [$port getNet]
+        for {set step 0} {$step < 10} {incr step} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                    set flop [$iterm getInst]
+                }
+            }
+            set net [[$flop findITerm QN] getNet]
+        }
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] chain_fault_tie]
+        set tie_net [odb::dbNet_create $block chain_fault_tie]
+        [$tie findITerm L] connect $tie_net
+        [$flop findITerm SI] disconnect
+        [$flop findITerm SI] connect $tie_net
     }
     default {
         error "unknown FAULT $fault"

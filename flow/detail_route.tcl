@@ -1,0 +1,33 @@
+# ==================================================================
+# detail_route.tcl   Detailed routing on M2 to M7
+# ==================================================================
+
+set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set out_dir  [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "$build/pnr"}]
+set reports  $out_dir/reports
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+file mkdir $reports
+
+source flow/platform.tcl
+hfe_read_libs
+read_db $out_dir/5_1_grt.odb
+
+# ==================================================================
+# Detailed routing
+# ==================================================================
+
+# The reserved M7 tracks are block obstructions over the whole die
+# height, so the router keeps its wires off them.
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt \
+    -drc_report_iter_step 10 \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# ASAP7's technology LEF has no antenna rules, so check_antennas has
+# nothing to judge; it is run to keep its report.
+check_antennas -report_file $reports/route_antennas.txt
+
+write_db $out_dir/5_2_route.odb

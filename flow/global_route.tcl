@@ -1,0 +1,77 @@
+# ==================================================================
+# global_route.tcl   Global routing and repair on routed estimates
+# ==================================================================
+
+set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set out_dir  [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "$build/pnr"}]
+set reports  $out_dir/reports
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+file mkdir $reports
+
+set ::hfe_corners {slow fast}
+source flow/platform.tcl
+hfe_read_libs
+read_db $out_dir/4_cts.odb
+hfe_design_settings
+set ::clock_tree_built 1
+read_sdc constraints/hfe_func.sdc
+
+# ==================================================================
+# Global routing
+# ==================================================================
+
+# A quarter of each layer is kept back for pin access, vias and the
+# detailed router's own detours. The floorplan already set the layer
+# ranges (signals M2 to M7, clocks M4 to M7).
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 100 \
+    -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# ==================================================================
+# Repair on global-route parasitics
+# ==================================================================
+
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+# Setup repair is bounded to half of the failing endpoints and 30
+# passes to keep the stage near half an hour.
+estimate_parasitics -global_routing
+repair_timing -setup -max_passes 30 -repair_tns 50
+
+# Hold with scan_en free, as after the clock tree
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+check_placement -verbose -report_file_name $reports/grt_check.txt
+write_db $out_dir/5_1_grt.odb
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -global_routing
+file delete $reports/grt_timing.txt
+foreach corner $::hfe_corners {
+    foreach delay {max min} {
+        tee -quiet -append -file $reports/grt_timing.txt \
+            [list report_checks -path_delay $delay -corner $corner -group_path_count 5 -format end -digits 1]
+        tee -quiet -append -file $reports/grt_timing.txt \
+            [list report_worst_slack -$delay -corner $corner -digits 1]
+    }
+}
+tee -quiet -append -file $reports/grt_timing.txt {report_tns -digits 1}
+tee -quiet -append -file $reports/grt_timing.txt \
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
