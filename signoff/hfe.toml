@@ -2,7 +2,7 @@
 # hfe.toml   header field extractor sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/hfe.limits.toml"
+include = ["signoff/hfe.limits.toml", "signoff/hfe_power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -55,3 +55,28 @@ reason = "flops are swapped to scan flops after the floorplan and stitched into 
 what   = "latch"
 names  = ["scan_lockup_7"]
 reason = "lockup latch of chain 7 between its ring_clk and clk flops, open while ring_clk is low"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cmd_req", "u_ring_cdc.ack"]
+reason = "request and acknowledge toggles of the ring command handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each into the reset synchronizers of both domains"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cmd_op", "cmd_index", "cmd_data"]
+reason = "command holding register, unchanged from the request toggle until the acknowledge returns; the core reads it only after the request has passed u_ring_cdc.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["rd_data"]
+reason = "template read data, held by the core from the acknowledge toggle until the next request; the ring node reads it only after the acknowledge has passed u_ring_cdc.u_ack_sync"
