@@ -232,22 +232,14 @@ repair_clock_nets
 repair_design
 detailed_placement
 
-# Setup repair here takes the worst tenth of the failing endpoints only.
-# A full repair with propagated clocks ran past 20 minutes without ending
-# its first pass (run r10); the repair after global routing, on better
-# parasitics, takes the rest.
-estimate_parasitics -placement
-repair_timing -setup -max_passes 20 -repair_tns 10
-detailed_placement
+# No setup or hold repair here. With propagated clocks the clock gate
+# enables fail by up to 330 ps, which sizing and buffering cannot
+# recover. In run r11 a setup repair of the worst tenth of the 1,362
+# failing endpoints had not ended its first pass after 12 minutes, and a
+# hold repair of 5,244 endpoints (worst -74 ps, scan inputs behind
+# skewed clock gate copies) showed no progress after 10. Both wait for
+# the clock gate and RTL changes that the first pass calls for.
 
-# Hold is repaired with scan_en free, so that the shift paths from one
-# scan flop to the next are repaired too. The functional case value is
-# set again afterwards.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check.txt
 
 write_db $out_dir/4_cts.odb
@@ -258,16 +250,14 @@ write_db $out_dir/4_cts.odb
 
 estimate_parasitics -placement
 file delete $reports/cts_timing.txt
-foreach corner $::hfe_corners {
-    tee -quiet -append -file $reports/cts_timing.txt \
-        [list report_checks -path_delay max -corner $corner -group_path_count 5 -format end -digits 1]
-    tee -quiet -append -file $reports/cts_timing.txt \
-        [list report_checks -path_delay min -corner $corner -group_path_count 5 -format end -digits 1]
-    tee -quiet -append -file $reports/cts_timing.txt \
-        [list report_worst_slack -max -corner $corner -digits 1]
-    tee -quiet -append -file $reports/cts_timing.txt \
-        [list report_worst_slack -min -corner $corner -digits 1]
-}
+# Worst setup paths come from the slow corner and worst hold paths from
+# the fast one.
+tee -quiet -append -file $reports/cts_timing.txt \
+    {report_checks -path_delay max -group_path_count 5 -format end -digits 1}
+tee -quiet -append -file $reports/cts_timing.txt \
+    {report_checks -path_delay min -group_path_count 5 -format end -digits 1}
+tee -quiet -append -file $reports/cts_timing.txt {report_worst_slack -max -digits 1}
+tee -quiet -append -file $reports/cts_timing.txt {report_worst_slack -min -digits 1}
 tee -quiet -append -file $reports/cts_timing.txt {report_tns -digits 1}
 tee -quiet -append -file $reports/cts_timing.txt {report_clock_skew -digits 1}
 tee -quiet -append -file $reports/cts_timing.txt {report_clock_min_period}

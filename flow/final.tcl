@@ -31,3 +31,43 @@ write_db      $out_dir/6_final.odb
 write_def     $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
 write_verilog -include_pwr_gnd $out_dir/6_final_pg.v
+
+# ==================================================================
+# Layout picture
+# ==================================================================
+
+# Rectangles by kind for scripts/layout_picture.py
+set block [ord::get_db_block]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+set channel [open $reports/final_shapes.txt w]
+proc put_box {kind box} {
+    global channel
+    puts $channel [format "%s %.3f %.3f %.3f %.3f" $kind \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+put_box die [$block getDieArea]
+put_box core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        set kind macro
+    } elseif {[regexp {^(TAPCELL|FILLER)} $name]} {
+        continue
+    } elseif {[regexp {^(SDFH|DFFHQN)x} $name]} {
+        set kind flop
+    } else {
+        set kind cell
+    }
+    put_box $kind [$inst getBBox]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            put_box pin $box
+        }
+    }
+}
+close $channel

@@ -39,19 +39,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 
-# Setup repair is bounded to half of the failing endpoints and 30
-# passes to keep the stage near half an hour.
-estimate_parasitics -global_routing
-repair_timing -setup -max_passes 30 -repair_tns 50
-
-# Hold with scan_en free, as after the clock tree
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+# No timing repair here for the same reason as after the clock tree
+# (flow/cts.tcl): the repairs did not converge on run r11's failures.
 
 check_placement -verbose -report_file_name $reports/grt_check.txt
 write_db $out_dir/5_1_grt.odb
@@ -62,14 +51,12 @@ write_db $out_dir/5_1_grt.odb
 
 estimate_parasitics -global_routing
 file delete $reports/grt_timing.txt
-foreach corner $::hfe_corners {
-    foreach delay {max min} {
-        tee -quiet -append -file $reports/grt_timing.txt \
-            [list report_checks -path_delay $delay -corner $corner -group_path_count 5 -format end -digits 1]
-        tee -quiet -append -file $reports/grt_timing.txt \
-            [list report_worst_slack -$delay -corner $corner -digits 1]
-    }
+foreach delay {max min} {
+    tee -quiet -append -file $reports/grt_timing.txt \
+        [list report_checks -path_delay $delay -group_path_count 5 -format end -digits 1]
 }
+tee -quiet -append -file $reports/grt_timing.txt {report_worst_slack -max -digits 1}
+tee -quiet -append -file $reports/grt_timing.txt {report_worst_slack -min -digits 1}
 tee -quiet -append -file $reports/grt_timing.txt {report_tns -digits 1}
 tee -quiet -append -file $reports/grt_timing.txt \
     {report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20}

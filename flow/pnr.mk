@@ -72,6 +72,7 @@ route: global-route
 
 final: route
 	$(call pnr_stage,6_final,flow/final.tcl,flow/final.tcl flow/platform.tcl $(PNR)/5_2_route.stamp)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/final_shapes.txt $(PNR)/reports/final.png
 
 # ==================================================================
 # GDS
