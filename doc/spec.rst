@@ -24,6 +24,11 @@ The lane count is the parameter ``LANES`` (written L below). It is 3, the
 count whose synthesis came nearest the planned 47,000 cells (run records,
 r05).
 
+The RTL is frozen at commit ``c9dd937``, after the changes that the first
+clock tree runs called for (run records, r10 and r11), and the outline is
+fixed with it (section 10.1). A later RTL change needs a reason from a
+report, a review or a failing test.
+
 2. Byte stream and parsing model
 ================================
 
@@ -495,7 +500,106 @@ and every timing figure that rests on them is an estimate.
 
 Full scan in eight chains. Chains 0 to 6 hold ``clk`` registers. Chain 7
 holds the ``ring_clk`` registers followed, after a lockup latch, by
-``clk`` registers to balance the chains. The reset synchronizers are left
-out. The flops are SDFH cells, whose output is QN, so each chain inverts
-at every flop. Clock gates (ICG cells) on context, window and lane
+``clk`` registers to balance the chains. The lockup latch (``scan_lockup_7``,
+a DLLx1 cell) is clocked by ``ring_clk`` and is open while it is low, so
+the first ``clk`` flop after it meets hold whatever the skew between the
+two trees. The flops are SDFH cells, whose output is QN, so each chain
+inverts at every flop. Clock gates (ICG cells) on context, window and lane
 registers take ``scan_en`` on their test enable.
+
+Two kinds of register stay plain flops outside the chains: the stages of
+the reset synchronizers, and the first stage of each two-flop
+synchronizer of the ring crossing (request and acknowledge). A scan mux in
+front of a first stage would add a second path into it, and a chain must
+not end on one. The twelve plain flops are not observable by scan.
+
+Flops are swapped to scan flops after the floorplan and stitched after
+global placement. The chains are cut from the ``clk`` flops in eight
+vertical strips of equal count, and each chain runs up the west half of
+its strip and down the east half in rows 2.16 um high, so that both ends
+sit at the south edge with the scan ports. Chain 7's strip is the one
+under the ring node, shortened by the ``ring_clk`` flop count. The chain
+list in shift order is written with the layout
+(``reports/scan_chains.txt``) and read by the scan shift simulation.
+
+10. Physical design
+===================
+
+10.1 Outline
+------------
+
+The outline was fixed at RTL freeze. The core is sized for 46% starting
+utilization (standard-cell area of the synthesized netlist plus macro
+area, over core area) at a height of 1.10 times the width, with the width
+in steps of 0.432 um (eight sites) and the height in steps of 2.16 um
+(eight rows), so that a macro flush with the top or bottom core edge keeps
+its M4 pins on the M4 track grid. A 2.16 um margin surrounds the core.
+
+.. table:: Table 13. Outline at RTL freeze
+
+   ===============================  ==========================
+   Item                             Value
+   ===============================  ==========================
+   Standard cells (synthesized)     56,937 instances, 7,866.8 um2
+   Macros                           9,983.0 um2
+   Core area for 46%                38,804 um2
+   Core                             187.920 x 207.360 um
+   Die                              192.240 x 211.680 um
+   Height to width                  1.103
+   Starting utilization             45.81%
+   ===============================  ==========================
+
+10.2 Macros and pins
+--------------------
+
+The four residue macros form a row flush with the north core edge and the
+four state macros with the template macro a row flush with the south edge.
+The macros are placed in R0 or MY, so their M4 pins stay horizontal, and
+in pairs whose pin edges face one shared channel. Each channel is sized
+from the pair's pin count (one vertical track per pin on M3, M5 and the
+unreserved M7 tracks, half of them used) and carries a placement blockage
+out to the row beyond its mouth. The template macro faces west into its
+own channel next to descriptor select. Three quarters of the core width
+that the macro rows leave over go to the ingress and aligner strip on the
+west edge.
+
+Stream ports are on the west edge and record ports on the east edge, both
+on M4. The ring, scan, clock and reset ports are on M5 on the south edge
+under the template macro and the ring node.
+
+10.3 Power grid
+---------------
+
+VDD and VSS run as M1 and M2 rails on every row, M5 and M6 straps on a
+5.4 um pitch, M7 straps of minimum width halfway between two reserved
+tracks, an M8 mesh on a 10.8 um pitch and an M9 mesh on a 21.6 um pitch.
+The block's supply pins are the M9 straps. The macros' M4 supply bars are
+taken by the M5 straps over them. Static IR drop is analysed with supply
+bumps on the M9 straps, each rail's bumps 43.2 um apart in both directions
+and the two rails staggered, each bump feeding 16 um of its strap.
+
+10.4 Routing layers
+-------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. One M7 track in three
+(index 0 mod 3 from the M7 track origin, x = 0.016 + 0.192 k um) is
+reserved for the top level. Each reserved track carries a block
+obstruction over the whole die height, so that no block metal of any net
+is placed on it, and the LEF abstract leaves those tracks free.
+
+10.5 Clock tree
+---------------
+
+Each RTL clock gate drives up to 790 flops. Left at the top of its own
+subtree, its clock pin would arrive a whole subtree's delay before the
+flops that launch its enable. The flow therefore clones every clock gate
+before the tree is built, so that each copy (an ICGx4 cell) drives one
+cluster of at most 96 flops within 80 um (width plus height) through a
+subtree one or two buffers deep. Smaller clusters were tried and gain
+little more on the clock, while the enable then fans out to more copies
+across the die. The tree is built from the ``clk`` and ``ring_clk`` ports
+with LVT buffers (BUFx4, BUFx8 and BUFx12), the clock wire estimated from
+M5. The nine SRAM clock pins (25 fF each) are taken off the net while the
+tree is built and then driven each by a BUFx8 beside the pin from the
+nearest leaf of the register tree, since the tree builder would otherwise
+give them a separate, earlier tree.

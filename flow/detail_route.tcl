@@ -18,9 +18,8 @@ read_db $out_dir/5_1_grt.odb
 
 # The reserved M7 tracks are block obstructions over the whole die
 # height, so the router keeps its wires off them.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $reports/route_drc.rpt \
     -drc_report_iter_step 10 \
     -droute_end_iter 64 \

@@ -24,8 +24,8 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 # ==================================================================
 
 # The outline was fixed at RTL freeze from the synthesized netlist of
-# that RTL (57,301 cells, 7,895.5 um2, with 9,983.0 um2 of macros): the
-# core area for 46% starting utilization, 38,866 um2, at a height of
+# that RTL (56,937 cells, 7,866.8 um2, with 9,983.0 um2 of macros): the
+# core area for 46% starting utilization, 38,804 um2, at a height of
 # 1.10 times the width, rounded to the steps below. The starting
 # utilization of the netlist in hand is recomputed and must stay within
 # one point of 46%.

@@ -44,13 +44,13 @@ size on this placement, with the tree alone and ``repair_design``:
 
 .. table:: Table 1. Clock gate clusters on the r10 placement
 
-   ====================  ======  ==================  =============================
-   Clusters              Copies  Worst setup (ps)    Worst endpoint
-   ====================  ======  ==================  =============================
+   ====================  ======  ====================  =============================
+   Clusters              Copies  Worst setup (ps)      Worst endpoint
+   ====================  ======  ====================  =============================
    none (tree builder)   0       -346 (before repair)  ``u_desc.u_cg_r6.u_icg/ENA``
-   20 flops, 40 um       851     -332                ``u_merge.u_cg_skid`` copies
-   96 flops, 80 um       256     -297                ``u_desc.u_cg_r6`` copies
-   ====================  ======  ==================  =============================
+   20 flops, 40 um       851     -332                  ``u_merge.u_cg_skid`` copies
+   96 flops, 80 um       256     -297                  ``u_desc.u_cg_r6`` copies
+   ====================  ======  ====================  =============================
 
 With clusters of 20 the R3 input slot's enable (``skid_load``) reached its
 copies through eight buffers; clusters of 96 keep the subtree under each

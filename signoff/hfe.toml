@@ -52,6 +52,11 @@ stage  = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement; the RTL leaves scan_in unread and ties scan_out low"
 
 [[allow]]
+what   = "constant_output"
+names  = ["m_rec_mask[7]", "m_rec_mask[15]", "m_rec_mask[23]"]
+reason = "mask bit 7 of each lane marks the chunk's last byte, which is the field's last byte in every record, so it is always 1"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_7"]
 reason = "lockup latch of chain 7 between its ring_clk and clk flops, open while ring_clk is low"
