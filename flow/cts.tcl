@@ -228,9 +228,17 @@ set ::clock_tree_built 1
 read_sdc constraints/hfe_func.sdc
 estimate_parasitics -placement
 
+# scan_en is held at 0 by the mode SDC, and repair_design leaves a
+# constant net alone, so the SE pins of the clock gate copies would get
+# no buffers. The case value is lifted for the electrical repair only.
+# Buffers added by repair join the supplies before the database is
+# written.
 repair_clock_nets
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+global_connect
 
 # No setup or hold repair here. With propagated clocks the clock gate
 # enables fail by up to 330 ps, which sizing and buffering cannot

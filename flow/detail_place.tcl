@@ -36,6 +36,7 @@ estimate_parasitics -placement
 repair_timing -setup -max_passes 50
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose -report_file_name $reports/place_check.txt
 
 write_db $out_dir/3_4_place.odb

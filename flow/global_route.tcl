@@ -32,8 +32,12 @@ global_route -congestion_iterations 100 \
 # Repair on global-route parasitics
 # ==================================================================
 
+# scan_en's case value is lifted for the electrical repair, as after
+# the clock tree.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
 detailed_placement
@@ -42,6 +46,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 # No timing repair here for the same reason as after the clock tree
 # (flow/cts.tcl): the repairs did not converge on run r11's failures.
 
+global_connect
 check_placement -verbose -report_file_name $reports/grt_check.txt
 write_db $out_dir/5_1_grt.odb
 

@@ -120,3 +120,16 @@ macro views), so they are estimates.
    Not reached  corners, parasitics, slack, clocks, routing, antenna,  the next pass, from a routed database
                 power, IR, DRC, LVS, record
    ===========  =====================================================  ==========================================================
+
+4. Fixes after the run
+======================
+
+Two of the misses above were mended in the scripts after r11 and tried on
+r11's placed database through global routing (clock tree and global-route
+stages in a scratch folder): ``repair_design`` now runs with
+``scan_en``'s case value lifted after the tree and after global routing,
+as at placement, and every stage that adds cells runs ``global_connect``.
+That trial ended global routing without overflow at -382.3 ps of setup and
+-82.9 ps of hold (r11: -372.4 and -82.5), with no slew or capacitance
+violator in its report and no supply pin left off its net. It did not go
+on to detailed routing, so the figures of sections 1 to 3 stand for r11.
