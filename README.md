@@ -27,7 +27,9 @@ and placement were run on r11's global-route database, whose netlist is
 the final one less the fillers. The figures below come from r11, whose
 stages ran the scripts of commit `6250a18` and the detailed-routing
 option fix committed after it (the floorplan script's comment on the
-frozen figures changed after r11's floorplan). The bench, coverage and
+frozen figures changed after r11's floorplan). Commit `cf3a173` then
+changed the electrical repair and supply connection of the later stages,
+tried through global routing only (run record r11, section 4). The bench, coverage and
 mutant figures are from the CI dry run of commit `d17551a` on a clean
 clone.
 
