@@ -20,10 +20,19 @@ read_sdc constraints/hfe_func.sdc
 # Global routing
 # ==================================================================
 
-# A quarter of each layer is kept back for pin access, vias and the
-# detailed router's own detours. The floorplan already set the layer
-# ranges (signals M2 to M7, clocks M4 to M7).
-set_global_routing_layer_adjustment M2-M7 0.25
+# Part of each layer is kept back for pin access, vias and the detailed
+# router's own detours. Run r11 kept a quarter of every layer: global
+# routing then put 280,000 units of demand on M2, and detailed routing
+# left 23,686 markers after its first iteration, two thirds of them on
+# M2, at 59 minutes an iteration. Keeping back 60% of M2 and 45% of M3
+# moved 39% of the M2 demand to M4 to M6 on the same placement, without
+# overflow and with the same wire length and slack (trial grtA). The
+# floorplan already set the layer ranges (signals M2 to M7, clocks M4
+# to M7).
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 pin_access
 global_route -congestion_iterations 100 \
     -congestion_report_file $reports/grt_congestion.rpt -verbose
