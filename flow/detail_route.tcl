@@ -17,12 +17,15 @@ read_db $out_dir/5_1_grt.odb
 # ==================================================================
 
 # The reserved M7 tracks are block obstructions over the whole die
-# height, so the router keeps its wires off them.
+# height, so the router keeps its wires off them. DRT_END_ITER caps the
+# router's iterations; a capped run leaves its markers in the database
+# for the routing check to count.
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
     -output_drc $reports/route_drc.rpt \
     -drc_report_iter_step 10 \
-    -droute_end_iter 64 \
+    -droute_end_iter $end_iter \
     -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so check_antennas has
