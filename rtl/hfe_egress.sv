@@ -30,16 +30,23 @@ module hfe_egress
   output logic [8*LANES-1:0]     m_rec_mask
 );
 
-  localparam int DATA_W = FLOW_W + 4*LANES + 64*LANES + 8*LANES;
+  localparam int DATA_W = FLOW_W + 4*LANES + 64*LANES + 7*LANES;
 
   // ---------------------------------------------------------------------------
   // Incoming record set
   // ---------------------------------------------------------------------------
-  logic              in_push;
-  logic [DATA_W-1:0] in_data;
+  // Mask bit 7 marks the chunk's last byte, which is always the field's last
+  // byte. It is 1 in every record, so it is driven as a constant, not stored.
+  logic               in_push;
+  logic [7*LANES-1:0] in_mask_low;
+  logic [DATA_W-1:0]  in_data;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_mask
+    assign in_mask_low[7*k +: 7] = in_mask[8*k +: 7];
+  end
 
   assign in_push = in_pass & (|in_valid);
-  assign in_data = {in_flow, in_field, in_chunk, in_mask};
+  assign in_data = {in_flow, in_field, in_chunk, in_mask_low};
 
   // ---------------------------------------------------------------------------
   // Record register and skid buffer
@@ -135,9 +142,13 @@ module hfe_egress
 
   skid_bound: assert property (@(posedge clk) disable iff (!rst_n)
     !(skid_push && !skid_pop && (skid_count == 2'd2)));
-  assign m_rec_mask  = rec_data[8*LANES-1:0];
-  assign m_rec_chunk = rec_data[8*LANES +: 64*LANES];
-  assign m_rec_field = rec_data[72*LANES +: 4*LANES];
-  assign m_rec_flow  = {LANES{rec_data[76*LANES +: FLOW_W]}};
+
+  for (genvar k = 0; k < LANES; k++) begin : g_rec_mask
+    assign m_rec_mask[8*k +: 8] = {1'b1, rec_data[7*k +: 7]};
+  end
+
+  assign m_rec_chunk = rec_data[7*LANES +: 64*LANES];
+  assign m_rec_field = rec_data[71*LANES +: 4*LANES];
+  assign m_rec_flow  = {LANES{rec_data[75*LANES +: FLOW_W]}};
 
 endmodule

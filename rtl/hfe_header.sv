@@ -58,13 +58,14 @@ module hfe_header
   // ===========================================================================
   // Pass state
   // ===========================================================================
-  // Positions are relative to the first byte of the beat, except len_pos,
-  // which is the window byte of the first length byte. The type byte and
+  // Positions are relative to the first byte of the beat. The type byte and
   // both ends of the length field are kept beside the header start, so that
-  // a pass begins with the byte selects and not with an add.
+  // a pass begins with the byte selects and not with an add. Of the first
+  // length byte only the sign of its window position is kept (len_gone),
+  // because nothing else of it is read.
   logic signed [H_W-1:0] hdr;
   logic signed [8:0]     type_pos;
-  logic signed [8:0]     len_pos;
+  logic                  len_gone;
   logic signed [8:0]     last_pos;
   logic [5:0]            tmpl;
   logic                  tmpl_ok;
@@ -130,13 +131,16 @@ module hfe_header
   logic [18:0]           enter_add;
   logic [26:0]           enter_pos;
 
-  logic [5:0]     hist_tmpl    [HIST];
-  logic           hist_tmpl_ok [HIST];
-  logic           hist_len_ok  [HIST];
-  logic [H_W-1:0] hist_hdr     [HIST];
-  logic [20:0]    hist_base    [HIST];
-  logic [18:0]    hist_add     [HIST];
-  logic [1:0]     hist_class   [HIST];
+  // Two histories are packed, so that the netlist names each flop after its
+  // own entry. Synthesis numbers the flops of an unpacked array from its last
+  // entry, and sign-off's RTL check paired these by name with the wrong one.
+  logic [5:0]      hist_tmpl    [HIST];
+  logic [HIST-1:0] hist_tmpl_ok;
+  logic [HIST-1:0] hist_len_ok;
+  logic [H_W-1:0]  hist_hdr     [HIST];
+  logic [20:0]     hist_base    [HIST];
+  logic [18:0]     hist_add     [HIST];
+  logic [1:0]      hist_class   [HIST];
 
   always_comb begin
     enter_hdr     = in_state[ST_HDR +: H_W];
@@ -186,10 +190,10 @@ module hfe_header
   logic       len_in;
   logic [7:0] lb [4];
 
-  assign len_in = ~len_ok && (last_pos < count9) && (len_pos >= 9'sd0);
+  assign len_in = ~len_ok && (last_pos < count9) && ~len_gone;
 
   // Four bytes from the window byte of the first length byte. Its position
-  // is also kept decoded (len_hot), because decoding it here would put the
+  // is kept decoded (len_hot), because decoding it here would put the
   // select bits, with their large fanout, at the start of the header loop.
   function automatic logic [79:0] decode80(input logic [8:0] pos);
     logic [79:0] hot;
@@ -469,7 +473,7 @@ module hfe_header
     if (r3_repass) begin
       hdr       <= {{(H_W-9){1'b0}}, pass_new[0]};
       type_pos  <= pass_new[1];
-      len_pos   <= pass_new[2];
+      len_gone  <= pass_new[2][8];
       len_hot   <= hot_new;
       last_pos  <= pass_new[3];
       tmpl      <= tmpl_new;
@@ -478,7 +482,7 @@ module hfe_header
     end else if (sel_forward) begin
       hdr       <= out_hdr_pos;
       type_pos  <= fwd_pos[1];
-      len_pos   <= fwd_pos[2];
+      len_gone  <= fwd_pos[2][8];
       len_hot   <= (close || init_slot) ? hot_offs : hot_keep;
       last_pos  <= fwd_pos[3];
       tmpl      <= out_tmpl;
@@ -489,7 +493,7 @@ module hfe_header
     end else begin
       hdr       <= enter_hdr;
       type_pos  <= enter_pos[8:0];
-      len_pos   <= enter_pos[17:9];
+      len_gone  <= enter_pos[17];
       len_hot   <= hot_enter;
       last_pos  <= enter_pos[26:18];
       tmpl      <= enter_tmpl;

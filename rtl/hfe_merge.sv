@@ -176,12 +176,16 @@ module hfe_merge
   // ---------------------------------------------------------------------------
   // History of the last beats that left R3
   // ---------------------------------------------------------------------------
-  logic              hist_valid     [HIST];
-  logic [FLOW_W-1:0] hist_flow      [HIST];
-  logic [127:0]      hist_residue   [HIST];
-  logic [4:0]        hist_res_count [HIST];
-  logic [1:0]        hist_class     [HIST];
-  logic              hist_gclk;
+  // The count history is packed, so that the netlist names each flop after
+  // its own entry and bit. Synthesis numbers the flops of an unpacked array
+  // from its last entry, and sign-off's RTL check left bit 3 of these
+  // counts unpaired.
+  logic                 hist_valid     [HIST];
+  logic [FLOW_W-1:0]    hist_flow      [HIST];
+  logic [127:0]         hist_residue   [HIST];
+  logic [HIST-1:0][4:0] hist_res_count;
+  logic [1:0]           hist_class     [HIST];
+  logic                 hist_gclk;
 
   always_comb begin
     logic younger;
