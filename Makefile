@@ -48,6 +48,9 @@ test: test-function ci-flow test-early reset-x
 FINAL_ODB   ?= $(BUILD)/pnr/6_final.odb
 SIGNOFF_OUT := $(BUILD)/signoff/full
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: gds
 	@failed=""; \
 	for check in views views-check views-check-bad reset-x; do \
@@ -57,7 +60,7 @@ signoff: gds
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(BUILD)/pnr/6_final.v \
 	    || failed="$$failed scan-shift-sim"; \
-	signoff run signoff/hfe.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/hfe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then \
 	    echo "make signoff: failed:$$failed"; \
 	    exit 1; \

@@ -27,7 +27,13 @@ r05).
 The RTL is frozen at commit ``c9dd937``, after the changes that the first
 clock tree runs called for (run records, r10 and r11), and the outline is
 fixed with it (section 10.1). A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One such change followed, called for
+by the sign-off comparison of the layout netlist with the RTL on run r11's
+global-route database: mask bit 7 of each lane is driven as a constant
+rather than stored, the header's length position keeps only its sign
+bit, and three register histories are packed arrays (commit ``040442a``).
+The outputs are unchanged except that ``m_rec_mask`` bit 7 reads 1, not
+unknown, before the first record.
 
 2. Byte stream and parsing model
 ================================
