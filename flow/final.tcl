@@ -16,10 +16,14 @@ read_db $out_dir/5_2_route.odb
 # Filler cells
 # ==================================================================
 
-# Gaps take fillers of the flavour of their row neighbours' majority,
-# RVT; the filler has no transistors, so the flavour only sets the layer
-# set of the cell.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The filler placer matches each gap's threshold implant to its
+# neighbours, so it needs the fillers of all three flavours (with RVT
+# fillers alone it stops at the first LVT gap, DPL-0050).
+filler_placement {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 global_connect
 check_placement -verbose -report_file_name $reports/final_check.txt
 
