@@ -85,9 +85,10 @@ final: route
 # ==================================================================
 
 # KLayout streams the DEF with the cells' GDS. The technology file is a
-# run-time copy of the platform's with the LEF paths of this build; the
+# run-time copy of the platform's with the LEF paths of this build. The
 # SRAM abstracts have no GDS, so they stay empty cells, as in the
-# platform's own flow.
+# platform's own flow; the streaming script stops on an empty cell unless
+# GDS_ALLOW_EMPTY names it.
 ASAP7    := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds)
 GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
@@ -103,7 +104,7 @@ gds: final
 	    $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	        --template $(ASAP7)/KLayout/asap7.lyt --output $(PNR)/klayout.lyt \
 	        --lef-files $(GDS_LEFS) --reference-dir $(abspath $(PNR)) && \
-	    klayout -zz -rd design_name=hfe -rd in_def=$(PNR)/6_final.def \
+	    GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hfe -rd in_def=$(PNR)/6_final.def \
 	        -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 	        -rd out_file=$(PNR)/6_final.gds -rd tech_file=$(PNR)/klayout.lyt \
 	        -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(PNR)/logs/6_gds.log 2>&1 \
