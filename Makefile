@@ -58,6 +58,8 @@ signoff: gds
 	done; \
 	$(MAKE) --no-print-directory check-cells CHECK_DESIGN=$(FINAL_ODB) || failed="$$failed check-cells"; \
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
+	bash tests/cases/check_floorplan_patch_bad.sh $(FINAL_ODB) $(BUILD)/pnr/check_bad/patch $(THREADS) \
+	    || failed="$$failed check-floorplan-patch-bad"; \
 	$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(BUILD)/pnr/6_final.v \
 	    || failed="$$failed scan-shift-sim"; \
 	signoff run signoff/hfe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \

@@ -318,10 +318,10 @@ foreach net [$block getNets] {
 result [expr {$supply_hits == 0}] "no supply shape on a reserved M7 track ($supply_hits of $supply_shapes M7 shapes)"
 
 # Signal wires are decoded segment by segment. A path point starts or
-# ends a segment on the current layer, a via changes the layer, and a
-# rectangle patch is relative to the last point.
+# ends a segment on the current layer and a via changes the layer.
 set signal_hits  0
 set signal_above 0
+set m7_patches   0
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -370,11 +370,47 @@ foreach net [$block getNets] {
             } else {
                 set layer [$via getBottomLayer]
             }
-        } elseif {$opcode == $odb::dbWireDecoder_RECT && $layer eq $m7 && $last ne ""} {
-            lassign [$decoder getRect] dx1 dy1 dx2 dy2
-            set x [lindex $last 0]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT && $layer eq $m7} {
+            incr m7_patches
+        }
+    }
+}
+
+# The decoder's rectangle offsets cannot be read from Tcl, so M7 patches
+# are taken from the DEF written beside the database, and their count
+# must equal the decoder's.
+set def_patches 0
+if {$m7_patches > 0} {
+    set def_file [file rootname $database].def
+    if {![file exists $def_file]} {
+        result 0 "$m7_patches M7 patches need $def_file, which is missing"
+    } else {
+        set channel [open $def_file r]
+        set in_nets 0
+        set def_units 0
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+                continue
+            }
+            if {[regexp {^\s*NETS } $line]} {
+                set in_nets 1
+            } elseif {[regexp {^\s*END NETS} $line]} {
+                break
+            }
+            if {!$in_nets || ![string match "*M7 *RECT*" $line]} {
+                continue
+            }
+            if {![regexp {(?:ROUTED|NEW)\s+M7\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(?:MASK\s+\d+\s+)?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                    $line -> x y dx1 dy1 dx2 dy2]} {
+                result 0 "unparsed M7 patch in $def_file: [string trim $line]"
+                continue
+            }
+            incr def_patches
             incr signal_hits [on_reserved [expr {$x + $dx1}] [expr {$x + $dx2}]]
         }
+        close $channel
+        result [expr {$def_units == [$block getDefUnits]}] "DEF units $def_units per um equal the database's"
+        result [expr {$def_patches == $m7_patches}] "M7 patches read from the DEF ($def_patches) equal the database's ($m7_patches)"
     }
 }
 result [expr {$signal_hits == 0}] "no signal shape on a reserved M7 track ($signal_hits)"
