@@ -32,6 +32,7 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r09    detailed place   3          -7.6        -0.069       --        0         --      61,830 / 9,412  ``r09_ci_placement.rst``
    r10    clock tree       3          -346.0      -166.2       --        --        --      --              ``r10_first_clock_tree.rst``
    r11    global route     3          -372.4      -164.0       -82.5     0         23,686  63,638 / 9,900  ``r11_first_full_pass.rst``
+   r12    sign-off         3          -336.4      -109.9       -72.1     0         1,386   63,647 / 9,903  ``r12_first_signoff_run.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ==============  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -39,4 +40,8 @@ standard-cell area in um2. From r10 on, timing uses propagated clocks;
 r10's figures are from the start of its setup repair, and r11's from the
 global-route database (hold at FF). r11's DRC count is the detailed
 router's marker count after its first iteration, where the run stopped.
-The layout picture of the latest placement (r11) is ``place.png``.
+r12's figures are sign-off's, on extracted parasitics (hold at SS, the
+worst corner), and its DRC count is the router checker's marker count in
+the sign-off routing check after two router iterations. The layout
+picture of r11's placement is ``place.png`` and that of r12's final
+database is ``final.png``.

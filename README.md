@@ -9,55 +9,70 @@ contexts are loaded over an 8-bit register ring on its own clock. The
 block is one flat level, `hfe`, in ASAP7 at 1.1 GHz with nine SRAM macros
 and three extraction lanes.
 
-![Placed design](runs/place.png)
+![Final layout](runs/final.png)
 
-The picture is the placed database of run r11 (residue macros on the
-north edge, state and template macros on the south edge, flops in green).
+The picture is the final database of run r12 (residue macros on the
+north edge, state and template macros on the south edge, flops in green,
+logic in blue, pins in red).
 
 ## Status
 
-The design is **not signed off**, and the RTL is **frozen** at commit
-`c9dd937` with the outline fixed at a 187.920 x 207.360 um core
-(192.240 x 211.680 um die, starting utilization 45.81%, specification
-section 10.1). Run r11, the first pass through every stage, reached
-global routing and a first detailed-routing iteration on that RTL; the
-router had not finished when the session ended, so there is no GDS and no
-complete sign-off run yet. The sign-off checks that need only the netlist
-and placement were run on r11's global-route database, whose netlist is
-the final one less the fillers. The figures below come from r11, whose
-stages ran the scripts of commit `6250a18` and the detailed-routing
-option fix committed after it (the floorplan script's comment on the
-frozen figures changed after r11's floorplan). Commit `cf3a173` then
-changed the electrical repair and supply connection of the later stages,
-tried through global routing only (run record r11, section 4). The bench, coverage and
-mutant figures are from the CI dry run of commit `d17551a` on a clean
-clone.
+The design is **not signed off**. Run r12 is the first complete
+`make signoff` run: from a clean clone of commit `82ab973` (with the
+final-stage and GDS fixes of `b1a53a9` and `78394b5`, taken in while it
+ran) it built every stage to a GDS and the hand-off views, ran the
+project's own checks, and ran `signoff run signoff/hfe.toml` in both
+modes at the SS, TT and FF corners. Detailed routing was capped at two
+iterations (`make signoff DRT_END_ITER=1`) so that the run ended within
+the session. The verdict was SIGNOFF FAIL: nine checks failed only on
+rows of `signoff/pending` that r11 had left for them and that r12 no
+longer needed (every other item of them passed), and rtl, routing, drc,
+lvs, slack, electrical and record are open. Those rows were removed
+after the run, so the open items are now exactly the seven in
+`signoff/pending`.
+
+The RTL was frozen at commit `c9dd937` with the outline fixed at a
+187.920 x 207.360 um core (192.240 x 211.680 um die, starting
+utilization 45.81%, specification section 10.1). One RTL change followed,
+at commit `040442a`, called for by the sign-off comparison of the
+layout netlist with the RTL (mask bit 7 driven as a constant, the header's
+length position cut to its sign bit, three histories packed). It passed
+that comparison and the function checks on its synthesized netlist, and
+the CI dry run of commit `2a33d3a` passed, but it has not been through
+the layout: the figures below are r12's, on the RTL of the freeze.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 0.909 ns | setup -372.4 ps, total -164.0 ns at SS after global route (propagated clocks, estimated wires, 5% OCV; estimate, typical-only macro views); no timing repair after the tree | r11 | open |
-| Hold | 8 ps uncertainty, FF | -82.5 ps (stream inputs, scan inputs) | r11 | open |
-| Ring clock | 8 ns | no failing ring_clk endpoint at global route | r11 | open until sign-off |
-| Beat rate, four banks | 100% | 100 | bench `workload` | met |
-| Beat rate, one bank | at least 50% | 50.88 | bench `one_bank` | met |
-| Latency without contention | at most 8 cycles | 8 | bench `workload` | met |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off mutants | met |
-| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 56,937 | r11 synthesis | met |
-| Starting utilization | 46% | 45.81% | r11 floorplan | met |
-| Outline height to width | 1:1 to 1.25:1 | 1.10 | r11 | met |
-| SLVT share | at most 35% | 8.9% of 63,638 | r11, global route | met |
-| Approved cells only | all | all approved | r11, global route | met |
-| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,474 to 1,477 flops traced port to port; SCAN SHIFT PASS on all eight | r11, global-route netlist | met |
-| Reserved M7 tracks free | every third track | no block metal on any of 1,002 tracks at global route | r11 | open until routing ends |
-| Static IR drop | at most 2.5% per rail | not run | | open |
-| Sign-off | SIGNOFF PASS at both corners | on the global-route database: gatesim, equiv, crossings, macros, placement and size pass; rtl, structure and grid fail; timing, routing, power, IR, DRC and LVS not reached | r11 | open |
+| Core clock | 0.909 ns | setup -336.4 ps at SS (1,398 endpoints, -109.9 ns in all); +6.5 ps at TT, +194.0 ps at FF; no timing repair after the tree | r12 sign-off | open |
+| Hold | 8 ps uncertainty | -72.1 ps at SS, -56.6 ps at TT, -49.1 ps at FF (stream inputs into the ingress slots) | r12 sign-off | open |
+| Ring clock | 8 ns | met at every corner | r12 sign-off | met |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 32.0 ps; port registers within 24.7 ps of the mean (limit 45.5) | r12 sign-off clocks | met |
+| Beat rate, four banks | 100% | 100 | r12 sign-off bench | met |
+| Beat rate, one bank | at least 50% | 50.88 | r12 sign-off bench | met |
+| Latency without contention | at most 8 cycles | 8 | r12 sign-off bench | met |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r12 sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r12 sign-off mutants | met |
+| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 56,937 synthesized, 63,647 placed | r12 | met |
+| Starting utilization | 46% | 45.81% | r12 floorplan check | met |
+| Outline height to width | 1:1 to 1.25:1 | 1.10 | r12 floorplan check | met |
+| SLVT share | at most 35% | 8.9% of 63,647 | r12 final database | met |
+| Approved cells only | all | all approved | r12 final database | met |
+| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,474 to 1,477 flops traced port to port; SCAN SHIFT PASS on all eight (routed netlist) | r12 | met |
+| Reserved M7 tracks free | every third track | no block metal on any of 1,002 tracks (final database and LEF abstract) | r12 | met |
+| Power | workload at 0.909 ns | 57.7 mW at TT (macros 27.9 mW, 3.10 mW each, above the assumed 3, 2 and 2.5 mW) | r12 sign-off power | measured |
+| Static IR drop | at most 2.5% per rail | VDD 1.27%, VSS 1.65% | r12 sign-off ir | met |
+| Routing, DRC, LVS | clean | 1,386 router markers and 91 shorts after two iterations; 57 DRC markers; 60 LVS shorts | r12 sign-off | open |
+| Electrical | Liberty and SDC limits, a buffer at every port | 6 pins over the slew limit; 617 ports without a buffer | r12 sign-off | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, routing, drc, lvs, slack, electrical, record) | r12 | open |
 
 What is open is listed with its figure in `signoff/pending`, and
-`runs/r11_first_full_pass.rst` gives the misses by class as the closure
-plan. The sign-off command measures clock-pin slew itself; the mode SDCs
-set no slew limit on clock paths, so the project has no clock slew script
-of its own.
+`runs/r12_first_signoff_run.rst` gives the misses by class as the closure
+plan. The project's floorplan check stopped on r12's routed database in
+the `make signoff` run (a Tcl binding it used takes no arguments); the
+script was fixed at `71eb10c` and rerun by hand on that database, where
+every target was met. The sign-off command measures clock-pin slew
+itself; the mode SDCs set no slew limit on clock paths, so the project
+has no clock slew script of its own.
 
 ## Tools
 
@@ -94,7 +109,7 @@ database, and the four-state reset simulation.
 | `make place` | floorplan, power grid, scan flop swap, global placement, scan stitching and detailed placement in `build/pnr/` |
 | `make gds` | clock tree, global and detailed routing, fillers, final database and GDS (`build/pnr/6_final.gds`) |
 | `make views` | hand-off views in `build/views/`: netlists, SPEF, Liberty at SS and FF, LEF abstract, SDC, GDS |
-| `make signoff` | everything to GDS, the views, the project's own checks and `signoff run signoff/hfe.toml` |
+| `make signoff` | everything to GDS, the views, the project's own checks and `signoff run signoff/hfe.toml`; `DRT_END_ITER=N` caps the detailed router (default 64), `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | the placed design against the floorplan and scan targets (chains traced port to port) |
 | `make scan-shift-sim` | a pattern flushed through every chain of a netlist (Icarus) |
 | `make model` | the two Murphi models of the ring commands and the context pipeline |
