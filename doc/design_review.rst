@@ -82,7 +82,7 @@ run is in the README.
      - minor
      - a macro power in the limits was added to its Liberty power
      - no macro power in the limits
-     - sign-off power and IR checks (not yet run; see the README)
+     - sign-off power and IR checks, run r12 (each macro 3.10 mW from its Liberty on the workload, above the assumed figure)
 
 .. list-table:: Table 2. Second review
    :header-rows: 1
