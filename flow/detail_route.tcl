@@ -17,9 +17,10 @@ read_db $out_dir/5_1_grt.odb
 # ==================================================================
 
 # The reserved M7 tracks are block obstructions over the whole die
-# height, so the router keeps its wires off them. DRT_END_ITER caps the
-# router's iterations; a capped run leaves its markers in the database
-# for the routing check to count.
+# height, so the router keeps its wires off them. DRT_END_ITER is the
+# router's last iteration, counted from 0 (run r12's cap of 1 ran two);
+# a capped run leaves its markers in the database for the routing check
+# to count.
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \

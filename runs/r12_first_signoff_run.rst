@@ -19,7 +19,16 @@ was started as::
 
 Every stage ran at eight threads. The detailed router was capped at two
 iterations (``DRT_END_ITER=1``), because one iteration takes over an hour
-on this block and the run had to end within the session.
+on this block and the run had to end in a bounded time. The cap counts
+the last iteration from 0, so 1 gave two iterations, not the one that was
+meant.
+
+The run was started four times in the same clone, and each start reused
+the stages whose inputs were unchanged. The first start, without the
+cap, was stopped by hand during the router's first iteration.
+The second stopped in the final stage (DPL-0050, no LVT filler) and the
+third in GDS streaming (no layout for the SRAM cells). The fourth ran to
+the end after the two fixes above.
 
 1. Stages
 =========
