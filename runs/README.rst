@@ -44,4 +44,6 @@ r12's figures are sign-off's, on extracted parasitics (hold at SS, the
 worst corner), and its DRC count is the router checker's marker count in
 the sign-off routing check after two router iterations. The layout
 picture of r11's placement is ``place.png`` and that of r12's final
-database is ``final.png``.
+database is ``final.png``. ``signoff.csv`` holds r12's main figures,
+written by ``signoff run signoff/hfe.toml --record``; the sign-off
+check ``record`` compares later runs with it.

@@ -150,6 +150,20 @@ checks had a final database to judge; every other item of them passed.
 The rows were removed after the run. ``make signoff`` then ended with
 ``failed: check-floorplan signoff`` (section 2 for the first).
 
+A second ``signoff run`` on the same build, with the new open-item list
+and ``--record``, wrote the run's figures to ``runs/signoff.csv`` and
+ended:
+
+::
+
+    SIGNOFF FAIL hfe (not signed off): 22 passed; failed: record; open: rtl,
+    routing, drc, lvs, slack, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    fail pending/*: nothing fails under the pending row hfe:record: remove the row
+
+Its figures equal the first run's. The record row was then removed, so
+the list of open items matches this build exactly.
+
 .. table:: Table 3. Figures of r12 from the sign-off report
 
    ==============================  ==========================================
@@ -227,7 +241,6 @@ SS because the tree's latency spread grows with the corner.
                  places
    RTL check     mask bit 7 and header histories                          RTL change of commit ``040442a`` (passes on its
                                                                           synthesized netlist), to be routed
-   Record        no row in ``runs/signoff.csv``                           a full run with ``SIGNOFF_ARGS=--record``
    ============  =======================================================  ==========================================================
 
 A study of the setup misses in RTL, on a scratch copy alongside the run
@@ -240,5 +253,5 @@ at -207 to -277 ps: the slot pick that would give them an early enable
 lengthened the header pass loop (``u_header.len_hot``) beyond what it
 saved.
 
-Not run or not checked in r12: the router's remaining iterations; the
-DRC deck's other 352 windows; a run with ``--record``.
+Not run or not checked in r12: the router's remaining iterations and
+the DRC deck's other 352 windows.

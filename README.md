@@ -28,7 +28,9 @@ the session. The verdict was SIGNOFF FAIL: nine checks failed only on
 rows of `signoff/pending` that r11 had left for them and that r12 no
 longer needed (every other item of them passed), and rtl, routing, drc,
 lvs, slack, electrical and record are open. Those rows were removed
-after the run, so the open items are now exactly the seven in
+after the run. A second sign-off run on the same build with `--record`
+wrote `runs/signoff.csv` and ended with 22 checks passed and rtl,
+routing, drc, lvs, slack and electrical open, which are the six rows of
 `signoff/pending`.
 
 The RTL was frozen at commit `c9dd937` with the outline fixed at a
@@ -63,7 +65,7 @@ the layout: the figures below are r12's, on the RTL of the freeze.
 | Static IR drop | at most 2.5% per rail | VDD 1.27%, VSS 1.65% | r12 sign-off ir | met |
 | Routing, DRC, LVS | clean | 1,386 router markers and 91 shorts after two iterations; 57 DRC markers; 60 LVS shorts | r12 sign-off | open |
 | Electrical | Liberty and SDC limits, a buffer at every port | 6 pins over the slew limit; 617 ports without a buffer | r12 sign-off | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (open: rtl, routing, drc, lvs, slack, electrical, record) | r12 | open |
+| Sign-off | SIGNOFF PASS | 22 checks pass; open: rtl, routing, drc, lvs, slack, electrical | r12 | open |
 
 What is open is listed with its figure in `signoff/pending`, and
 `runs/r12_first_signoff_run.rst` gives the misses by class as the closure
