@@ -23,8 +23,8 @@ final-stage and GDS fixes of `b1a53a9` and `78394b5`, taken in while it
 ran) it built every stage to a GDS and the hand-off views, ran the
 project's own checks, and ran `signoff run signoff/hfe.toml` in both
 modes at the SS, TT and FF corners. Detailed routing was capped at two
-iterations (`make signoff DRT_END_ITER=1`) so that the run ended within
-the session. The verdict was SIGNOFF FAIL: nine checks failed only on
+iterations (`make signoff DRT_END_ITER=1`) so that the run ended in a
+bounded time. The verdict was SIGNOFF FAIL: nine checks failed only on
 rows of `signoff/pending` that r11 had left for them and that r12 no
 longer needed (every other item of them passed), and rtl, routing, drc,
 lvs, slack, electrical and record are open. Those rows were removed
@@ -40,7 +40,8 @@ at commit `040442a`, called for by the sign-off comparison of the
 layout netlist with the RTL (mask bit 7 driven as a constant, the header's
 length position cut to its sign bit, three histories packed). It passed
 that comparison and the function checks on its synthesized netlist, and
-the CI dry run of commit `2a33d3a` passed, but it has not been through
+the CI dry runs of commits `2a33d3a` and `fb544e6` on clean clones
+passed, but it has not been through
 the layout: the figures below are r12's, on the RTL of the freeze.
 
 | Target | Specification | Measured | Source | Status |
