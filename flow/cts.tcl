@@ -240,13 +240,25 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 
-# No setup or hold repair here. With propagated clocks the clock gate
-# enables fail by up to 330 ps, which sizing and buffering cannot
-# recover. In run r11 a setup repair of the worst tenth of the 1,362
-# failing endpoints had not ended its first pass after 12 minutes, and a
-# hold repair of 5,244 endpoints (worst -74 ps, scan inputs behind
-# skewed clock gate copies) showed no progress after 10. Both wait for
-# the clock gate and RTL changes that the first pass calls for.
+# Setup repair with propagated clocks, on the worst tenth of the failing
+# endpoints. The clock gate enables come late against their gates' early
+# clock pins, and sizing and buffering there took the worst slack of
+# run r12's tree from -333 to -179 ps in 250 iterations (22 minutes on
+# four threads). The iteration cap bounds the stage's time.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300
+detailed_placement
+
+# Hold repair with propagated clocks, at both corners. Inputs are timed
+# from the mean clock arrival, so stream registers on late leaves, SRAM
+# write data and some scan inputs missed hold by up to 74 ps in run r12,
+# with setup slack of 100 ps or more on each. Each takes two or three
+# buffers. The margin covers the change from placement estimates to
+# extracted wires.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
 
 check_placement -verbose -report_file_name $reports/cts_check.txt
 

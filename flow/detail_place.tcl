@@ -24,8 +24,13 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 # scan_en is held at 0 in the functional SDC, and repair_design leaves a
 # constant net alone, so its 11,000 loads would get no buffer tree.
 # The case value is lifted for the electrical repair only.
+# Every switching port meets a buffer of its own, which keeps the
+# port's load and slew independent of the logic behind it. Run r12 found
+# 617 ports wired straight to logic. scan_en gets its buffer here too,
+# since buffer_ports skips an input under case analysis.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

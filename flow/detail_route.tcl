@@ -5,7 +5,7 @@
 set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out_dir  [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "$build/pnr"}]
 set reports  $out_dir/reports
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : 8}]
 file mkdir $reports
 
 source flow/platform.tcl

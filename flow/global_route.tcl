@@ -42,18 +42,25 @@ global_route -congestion_iterations 100 \
 # ==================================================================
 
 # scan_en's case value is lifted for the electrical repair, as after
-# the clock tree.
+# the clock tree. Routed nets came out slower than their global routes:
+# in run r12 six pins on SRAM read muxes reached 424 ps against the
+# 320 ps limit, so the repair keeps a fifth of the slew limit back.
+# Hold is repaired again on the routed estimates.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 10
 
+# The repair buffers can leave a cell that the default search window
+# cannot legalize (DPL-0036, seen on a denser trial database). The
+# placement is then tried once more with a wider window.
 global_route -start_incremental
-detailed_placement
+if {[catch {detailed_placement} message]} {
+    puts "detailed_placement failed ($message), trying a wider window"
+    detailed_placement -max_displacement {2000 400}
+}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
-
-# No timing repair here for the same reason as after the clock tree
-# (flow/cts.tcl): the repairs did not converge on run r11's failures.
 
 global_connect
 check_placement -verbose -report_file_name $reports/grt_check.txt

@@ -67,13 +67,14 @@ cts: place
 global-route: cts
 	$(call pnr_stage,5_1_grt,flow/global_route.tcl,flow/global_route.tcl flow/platform.tcl constraints/hfe_func.sdc $(PNR)/4_cts.stamp)
 
-# The iteration cap is written to a file of the stage's inputs, so a
-# new cap routes again.
+# The iteration cap and the router's own thread count are written to a
+# file of the stage's inputs, so a new setting routes again.
 DRT_END_ITER ?= 64
-export DRT_END_ITER
+DRT_THREADS  ?= $(THREADS)
+export DRT_END_ITER DRT_THREADS
 
 route: global-route
-	@echo "droute_end_iter $(DRT_END_ITER)" > $(PNR)/route_settings.txt
+	@echo "droute_end_iter $(DRT_END_ITER) threads $(DRT_THREADS)" > $(PNR)/route_settings.txt
 	$(call pnr_stage,5_2_route,flow/detail_route.tcl,flow/detail_route.tcl flow/platform.tcl $(PNR)/5_1_grt.stamp $(PNR)/route_settings.txt)
 
 final: route
