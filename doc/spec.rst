@@ -210,7 +210,8 @@ in cycle 0 has its records on the ports in cycle 8.
    R4     template data captured; descriptor decode (field ends)
    R5     field select: up to L fields, record ranks, next field index;
           write-back of the context
-   R6     lane control register; field passes repeat here
+   R6     lane control register (offset, size and field of each lane);
+          field passes repeat here
    R7     lane byte select into the record register, which drives the ports
    =====  ==================================================================
 

@@ -298,12 +298,12 @@ module hfe_desc
   logic [NFIELD-1:0] reach;
   logic [NFIELD-1:0] in_range;
   logic [NFIELD-1:0] rec;
+  logic [NFIELD-1:0] kept;
   logic [3:0]        rec_rank [NFIELD];
-  logic [4:0]        rank_base;
 
   // reach[i]: every field from the next index up to i has arrived. The
   // prefix AND is written as a four-level tree because a serial chain put
-  // sixteen gates in front of the R6 clock gate's enable.
+  // sixteen gates in front of the lane registers.
   localparam int REACH_LEVELS = $clog2(NFIELD);
 
   logic [NFIELD-1:0] arrived;
@@ -349,26 +349,17 @@ module hfe_desc
       fidx_bin[0] = fidx_bin[0] | (t[i] & ~t[i+1]);
   end
 
-  function automatic logic [4:0] count16(input logic [NFIELD-1:0] bits);
-    logic [1:0] pair [8];
-    logic [2:0] quad [4];
-    logic [3:0] oct  [2];
-    for (int j = 0; j < 8; j++)
-      pair[j] = {1'b0, bits[2*j]} + {1'b0, bits[2*j+1]};
-    for (int j = 0; j < 4; j++)
-      quad[j] = {1'b0, pair[2*j]} + {1'b0, pair[2*j+1]};
-    for (int j = 0; j < 2; j++)
-      oct[j] = {1'b0, quad[2*j]} + {1'b0, quad[2*j+1]};
-    return {1'b0, oct[0]} + {1'b0, oct[1]};
-  endfunction
+  // Rank of every record among the records before it. The fields below the
+  // next index form a prefix, so counting the kept fields above it gives
+  // the rank within this window without subtracting the fields below.
+  assign kept = r5_keep & ~r5_below;
 
-  // rank of every kept field among the kept fields before it
   always_comb begin
     logic [1:0] pair [8];
     logic [2:0] quad [4];
     logic [3:0] oct;
     for (int j = 0; j < 8; j++)
-      pair[j] = {1'b0, r5_keep[2*j]} + {1'b0, r5_keep[2*j+1]};
+      pair[j] = {1'b0, kept[2*j]} + {1'b0, kept[2*j+1]};
     for (int j = 0; j < 4; j++)
       quad[j] = {1'b0, pair[2*j]} + {1'b0, pair[2*j+1]};
     oct = {1'b0, quad[0]} + {1'b0, quad[1]};
@@ -380,12 +371,10 @@ module hfe_desc
       a           = (i & 8) != 0 ? oct : 4'd0;
       b           = (i & 4) != 0 ? {1'b0, quad[(i >> 3) << 1]} : 4'd0;
       c           = (i & 2) != 0 ? {2'b0, pair[(i >> 2) << 1]} : 4'd0;
-      d           = (i & 1) != 0 ? {3'b0, r5_keep[(i >> 1) << 1]} : 4'd0;
+      d           = (i & 1) != 0 ? {3'b0, kept[(i >> 1) << 1]} : 4'd0;
       rec_rank[i] = a + b + c + d;
     end
   end
-
-  assign rank_base = count16(r5_keep & r5_below);
 
   // ---------------------------------------------------------------------------
   // Write-back word
@@ -404,7 +393,7 @@ module hfe_desc
   logic [3:0]        r6_rank [NFIELD];
   logic [5:0]        r6_end  [NFIELD];
   logic [2:0]        r6_size [NFIELD];
-  logic [6:0]        r6_target [LANES];
+  logic [4:0]        r6_next [LANES];
   logic [NFIELD-1:0] rec_beyond;
   logic [NFIELD-1:0] r6_beyond;
   logic              advance6;
@@ -417,12 +406,12 @@ module hfe_desc
   assign r6_new   = advance_back & r5_valid & (|rec);
   assign r6_more  = r6_valid & r6_more_q;
 
-  // Another pass follows when a field ranks past this pass's last lane.
-  // The ranks come from registers, so no count of the fields is needed.
+  // Another pass follows when a field ranks past the lanes of the pass
+  // being loaded. r6_next holds the ranks of the pass after the current one.
   always_comb begin
     for (int i = 0; i < NFIELD; i++) begin
-      rec_beyond[i] = rec[i] & ({3'd0, rec_rank[i]} >= {2'd0, rank_base} + 7'(LANES));
-      r6_beyond[i]  = r6_rec[i] & ({3'd0, r6_rank[i]} >= r6_target[0] + 7'(2 * LANES));
+      rec_beyond[i] = rec[i] & (rec_rank[i] >= 4'(LANES));
+      r6_beyond[i]  = r6_rec[i] & ({1'b0, r6_rank[i]} >= r6_next[0] + 5'(LANES));
     end
   end
 
@@ -442,17 +431,19 @@ module hfe_desc
 
   always_ff @(posedge clk) begin
     if (advance6) begin
-      if (r6_more_q) begin
-        for (int k = 0; k < LANES; k++)
-          r6_target[k] <= r6_target[k] + 7'(LANES);
-      end else begin
-        for (int k = 0; k < LANES; k++)
-          r6_target[k] <= {2'd0, rank_base} + 7'(k);
+      for (int k = 0; k < LANES; k++) begin
+        if (r6_more_q)
+          r6_next[k] <= r6_next[k] + 5'(LANES);
+        else
+          r6_next[k] <= 5'(LANES + k);
       end
     end
   end
 
-  hfe_clock_gate u_cg_r6 (.clk(clk), .en(load6 & r6_new), .scan_en(scan_en), .gclk(r6_gclk));
+  // The field set is taken whenever R6 is free and R5 holds a slot, with or
+  // without records, so that the gate does not wait for the field range.
+  // Without records r6_valid and every lane valid fall, and the set is unused.
+  hfe_clock_gate u_cg_r6 (.clk(clk), .en(load6 & r5_valid), .scan_en(scan_en), .gclk(r6_gclk));
 
   always_ff @(posedge r6_gclk) begin
     r6_flow   <= r5_flow;
@@ -464,28 +455,66 @@ module hfe_desc
   end
 
   // ---------------------------------------------------------------------------
-  // Lane assignment of this pass
+  // Lane assignment of each pass
   // ---------------------------------------------------------------------------
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      logic [NFIELD-1:0] pick;
-      logic [5:0]        offset;
-      logic [2:0]        size;
-      logic [3:0]        field;
-      offset = '0;
-      size   = '0;
-      field  = '0;
-      for (int i = 0; i < NFIELD; i++) begin
-        pick[i] = r6_rec[i] & ({3'd0, r6_rank[i]} == r6_target[k]);
-        offset  = offset | ({6{pick[i]}} & r6_end[i]);
-        size    = size   | ({3{pick[i]}} & r6_size[i]);
-        field   = field  | ({4{pick[i]}} & 4'(i));
+  // Offset, size and field of every lane are registered with the pass, so
+  // that the byte select behind them starts from flops. The first pass is
+  // chosen from R5, each further pass from the R6 field set.
+  logic [LANES-1:0]   lane_valid_q;
+  logic [6*LANES-1:0] lane_offset_q;
+  logic [3*LANES-1:0] lane_size_q;
+  logic [4*LANES-1:0] lane_field_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_valid_q <= '0;
+    else if (advance6) begin
+      for (int k = 0; k < LANES; k++) begin
+        logic any;
+        any = 1'b0;
+        for (int i = 0; i < NFIELD; i++) begin
+          if (r6_more_q)
+            any = any | (r6_rec[i] & ({1'b0, r6_rank[i]} == r6_next[k]));
+          else
+            any = any | (rec[i] & (rec_rank[i] == 4'(k)));
+        end
+        lane_valid_q[k] <= any & (r6_more_q | r6_new);
       end
-      lane_valid[k]        = r6_valid & (|pick);
-      lane_offset[6*k +: 6] = offset;
-      lane_size[3*k +: 3]   = size;
-      lane_field[4*k +: 4]  = field;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (advance6) begin
+      for (int k = 0; k < LANES; k++) begin
+        logic       pick;
+        logic [5:0] offset;
+        logic [2:0] size;
+        logic [3:0] field;
+        offset = '0;
+        size   = '0;
+        field  = '0;
+        for (int i = 0; i < NFIELD; i++) begin
+          if (r6_more_q) begin
+            pick   = r6_rec[i] & ({1'b0, r6_rank[i]} == r6_next[k]);
+            offset = offset | ({6{pick}} & r6_end[i]);
+            size   = size   | ({3{pick}} & r6_size[i]);
+          end else begin
+            pick   = rec[i] & (rec_rank[i] == 4'(k));
+            offset = offset | ({6{pick}} & r5_end[i]);
+            size   = size   | ({3{pick}} & r5_size[i]);
+          end
+          field = field | ({4{pick}} & 4'(i));
+        end
+        lane_offset_q[6*k +: 6] <= offset;
+        lane_size_q[3*k +: 3]   <= size;
+        lane_field_q[4*k +: 4]  <= field;
+      end
+    end
+  end
+
+  assign lane_valid  = lane_valid_q;
+  assign lane_offset = lane_offset_q;
+  assign lane_size   = lane_size_q;
+  assign lane_field  = lane_field_q;
 
 endmodule
