@@ -223,7 +223,10 @@ header state at R3 and the next field index at R5. Each of these
 stages keeps a history of the part for the last four beats that left it
 (including context initializations), tagged by flow ID. A beat takes the
 youngest history entry of its own flow. With no match it takes the value
-chosen by the R2 context mux.
+chosen by the R2 context mux. A beat that leaves R3 enters the R3
+histories from the R4 register one cycle later. In that cycle it is
+looked up in R4 as the youngest entry and the oldest history entry is not
+looked up, so the lookup still covers the last four beats.
 
 The R2 mux serves segment starts and context initializations. It
 chooses, in this order: the initialization values, the write-back buffer

@@ -189,6 +189,7 @@ module hfe
   logic              skid_full;
   logic              r3_in_cmd;
   logic [63:0]       r3_in_state;
+  logic [63:0]       skid_state;
   logic              r2_valid;
   logic              r2_cmd;
   logic [2:0]        r2_op;
@@ -266,8 +267,13 @@ module hfe
   // R3: merge and header
   // ===========================================================================
   logic                 sel_forward;
+  logic                 sel_recent;
   logic [HIST-1:0]      sel_history;
-  logic                 hist_shift;
+  logic                 hist_load;
+  logic [127:0]         r4_residue;
+  logic [63:0]          r4_state;
+  logic [20:0]          r4_next_base;
+  logic [18:0]          r4_next_add;
   logic                 r3_valid;
   logic                 r3_new;
   logic                 r3_cmd;
@@ -318,12 +324,17 @@ module hfe
     .r2_state       (r2_state),
     .r2_count       (r2_count),
     .beat_packed    (beat_packed),
+    .r4_flow        (r4_flow),
+    .r4_residue     (r4_residue),
+    .r4_state       (r4_state),
     .skid_full      (skid_full),
+    .skid_state     (skid_state),
     .in_cmd         (r3_in_cmd),
     .in_state       (r3_in_state),
     .sel_forward    (sel_forward),
+    .sel_recent     (sel_recent),
     .sel_history    (sel_history),
-    .hist_shift     (hist_shift),
+    .hist_load      (hist_load),
     .class_entering (class_entering),
     .r3_valid       (r3_valid),
     .r3_new         (r3_new),
@@ -348,10 +359,17 @@ module hfe
     .advance_back  (advance_back),
     .in_cmd        (r3_in_cmd),
     .in_state      (r3_in_state),
+    .skid_full     (skid_full),
+    .skid_state    (skid_state),
+    .r2_state      (r2_state),
     .sel_forward   (sel_forward),
+    .sel_recent    (sel_recent),
     .sel_history   (sel_history),
-    .hist_shift    (hist_shift),
+    .hist_load     (hist_load),
     .class_entering (class_entering),
+    .r4_state      (r4_state),
+    .r4_next_base  (r4_next_base),
+    .r4_next_add   (r4_next_add),
     .r3_valid      (r3_valid),
     .r3_cmd        (r3_cmd),
     .r3_op         (r3_op),
@@ -464,6 +482,10 @@ module hfe
     .r4_tag         (r4_tag),
     .r4_wb          (r4_wb),
     .r4_flow        (r4_flow),
+    .r4_residue     (r4_residue),
+    .r4_state       (r4_state),
+    .r4_next_base   (r4_next_base),
+    .r4_next_add    (r4_next_add),
     .r5_valid       (r5_valid),
     .r5_wb          (r5_wb),
     .r5_init        (r5_init),

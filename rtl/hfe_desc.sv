@@ -49,6 +49,10 @@ module hfe_desc
   output logic                   r4_tag,
   output logic                   r4_wb,
   output logic [FLOW_W-1:0]      r4_flow,
+  output logic [127:0]           r4_residue,
+  output logic [63:0]            r4_state,
+  output logic [20:0]            r4_next_base,
+  output logic [18:0]            r4_next_add,
 
   // write-back
   output logic                   r5_valid,
@@ -81,10 +85,6 @@ module hfe_desc
   logic [5:0]        r4_hdr_low;
   logic [4:0]        r4_field_idx;
   logic [8*LWIN_B-1:0] r4_window;
-  logic [127:0]      r4_residue;
-  logic [63:0]       r4_state;
-  logic [20:0]       r4_next_base;
-  logic [18:0]       r4_next_add;
   logic [63:0]       r4_state_full;
   logic              r3_init;
   logic              r3_ctx_wb;

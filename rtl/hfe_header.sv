@@ -12,15 +12,24 @@ module hfe_header
   input  logic              advance_r3,
   input  logic              advance_back,
 
-  // slot entering R3
+  // slot entering R3: the waiting slot while skid_full, else the R2 slot
   input  logic              in_cmd,
   input  logic [63:0]       in_state,
+  input  logic              skid_full,
+  input  logic [63:0]       skid_state,
+  input  logic [63:0]       r2_state,
 
   // lookup from the residue history
   input  logic              sel_forward,
+  input  logic              sel_recent,
   input  logic [HIST-1:0]   sel_history,
-  input  logic              hist_shift,
+  input  logic              hist_load,
   input  logic [1:0]        class_entering,
+
+  // slot that left R3 in the last cycle, held in R4
+  input  logic [63:0]       r4_state,
+  input  logic [20:0]       r4_next_base,
+  input  logic [18:0]       r4_next_add,
 
   // R3 slot
   input  logic              r3_valid,
@@ -142,6 +151,13 @@ module hfe_header
   logic [18:0]     hist_add     [HIST];
   logic [1:0]      hist_class   [HIST];
 
+  // positions of both possible entering slots, picked after the adds
+  logic [26:0] wait_pos;
+  logic [26:0] r2_pos;
+
+  assign wait_pos = start_pos(skid_state[ST_HDR +: H_W], class_entry[skid_state[ST_CLASS +: 2]]);
+  assign r2_pos   = start_pos(r2_state[ST_HDR +: H_W], class_entry[r2_state[ST_CLASS +: 2]]);
+
   always_comb begin
     enter_hdr     = in_state[ST_HDR +: H_W];
     enter_tmpl    = in_state[ST_TMPL +: 6];
@@ -149,7 +165,7 @@ module hfe_header
     enter_len_ok  = in_state[ST_LOK] & ~in_cmd;
     enter_base    = {1'b0, in_state[ST_NEXT +: 20]};
     enter_add     = '0;
-    enter_pos     = start_pos(in_state[ST_HDR +: H_W], class_entry[in_state[ST_CLASS +: 2]]);
+    enter_pos     = skid_full ? wait_pos : r2_pos;
     for (int k = 0; k < HIST; k++) begin
       if (sel_history[k]) begin
         enter_hdr     = hist_hdr[k];
@@ -160,6 +176,15 @@ module hfe_header
         enter_add     = hist_add[k];
         enter_pos     = start_pos(hist_hdr[k], class_entry[hist_class[k]]);
       end
+    end
+    if (sel_recent) begin
+      enter_hdr     = r4_state[ST_HDR +: H_W];
+      enter_tmpl    = r4_state[ST_TMPL +: 6];
+      enter_tmpl_ok = r4_state[ST_TOK];
+      enter_len_ok  = r4_state[ST_LOK];
+      enter_base    = r4_next_base;
+      enter_add     = r4_next_add;
+      enter_pos     = start_pos(r4_state[ST_HDR +: H_W], class_entry[r4_state[ST_CLASS +: 2]]);
     end
   end
 
@@ -411,20 +436,20 @@ module hfe_header
   assign hot_enter = decode80(enter_pos[17:9]);
 
   // ===========================================================================
-  // History of the last beats that left R3
+  // History of the last beats that left R3, shifted in from R4
   // ===========================================================================
   logic hist_gclk;
 
-  hfe_clock_gate u_cg_hist (.clk(clk), .en(hist_shift), .scan_en(scan_en), .gclk(hist_gclk));
+  hfe_clock_gate u_cg_hist (.clk(clk), .en(hist_load), .scan_en(scan_en), .gclk(hist_gclk));
 
   always_ff @(posedge hist_gclk) begin
-    hist_tmpl[0]    <= out_tmpl;
-    hist_tmpl_ok[0] <= out_tmpl_ok;
-    hist_len_ok[0]  <= out_len_ok;
-    hist_hdr[0]     <= out_hdr_pos;
-    hist_base[0]    <= out_next_base;
-    hist_add[0]     <= out_next_add;
-    hist_class[0]   <= r3_class;
+    hist_tmpl[0]    <= r4_state[ST_TMPL +: 6];
+    hist_tmpl_ok[0] <= r4_state[ST_TOK];
+    hist_len_ok[0]  <= r4_state[ST_LOK];
+    hist_hdr[0]     <= r4_state[ST_HDR +: H_W];
+    hist_base[0]    <= r4_next_base;
+    hist_add[0]     <= r4_next_add;
+    hist_class[0]   <= r4_state[ST_CLASS +: 2];
     for (int k = 1; k < HIST; k++) begin
       hist_tmpl[k]    <= hist_tmpl[k-1];
       hist_tmpl_ok[k] <= hist_tmpl_ok[k-1];

@@ -26,15 +26,22 @@ module hfe_merge
   input  logic [6:0]        r2_count,
   input  logic [511:0]      beat_packed,
 
+  // slot that left R3 in the last cycle, held in R4
+  input  logic [FLOW_W-1:0] r4_flow,
+  input  logic [127:0]      r4_residue,
+  input  logic [63:0]       r4_state,
+
   // R3 input slot
   output logic              skid_full,
+  output logic [63:0]       skid_state,
   output logic              in_cmd,
   output logic [63:0]       in_state,
 
   // context lookup, shared with the header history
   output logic              sel_forward,
+  output logic              sel_recent,
   output logic [HIST-1:0]   sel_history,
-  output logic              hist_shift,
+  output logic              hist_load,
   output logic [1:0]        class_entering,
 
   // R3 slot
@@ -78,7 +85,6 @@ module hfe_merge
   logic              skid_fetch;
   logic [FLOW_W-1:0] skid_flow;
   logic [127:0]      skid_residue;
-  logic [63:0]       skid_state;
   logic [6:0]        skid_count;
   logic [511:0]      skid_beat;
 
@@ -135,6 +141,7 @@ module hfe_merge
   logic         load_ctx;
   logic         beat_gclk;
   logic         ctx_gclk;
+  logic         hist_shift;
 
   assign ctx_slot   = in_valid & (~in_cmd | (in_op == OP_CTX_INIT));
   assign r3_ctx     = r3_valid & (~r3_cmd | (r3_op == OP_CTX_INIT));
@@ -176,6 +183,10 @@ module hfe_merge
   // ---------------------------------------------------------------------------
   // History of the last beats that left R3
   // ---------------------------------------------------------------------------
+  // A beat that leaves R3 stays one cycle in R4, where it is looked up as
+  // the youngest entry, and is shifted in from there. The shift then comes
+  // from a register and not from the re-pass decision. While a beat waits
+  // in R4 the oldest entry is already out of the history and is not looked up.
   // The count history is packed, so that the netlist names each flop after
   // its own entry and bit. Synthesis numbers the flops of an unpacked array
   // from its last entry, and sign-off's RTL check left bit 3 of these
@@ -186,26 +197,53 @@ module hfe_merge
   logic [HIST-1:0][4:0] hist_res_count;
   logic [1:0]           hist_class     [HIST];
   logic                 hist_gclk;
+  logic                 recent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      recent <= 1'b0;
+    else
+      recent <= hist_shift;
+  end
+
+  assign hist_load = recent;
+
+  // Every flow compare is made for the R2 slot and the waiting slot, and
+  // skid_full picks the result, so the compare does not wait for the mux.
+  logic              match_fwd;
+  logic              match_recent;
+  logic [HIST-1:0]   match_hist;
+
+  always_comb begin
+    match_fwd    = skid_full ? (r3_flow == skid_flow) : (r3_flow == r2_flow);
+    match_recent = skid_full ? (r4_flow == skid_flow) : (r4_flow == r2_flow);
+    for (int k = 0; k < HIST; k++)
+      match_hist[k] = skid_full ? (hist_flow[k] == skid_flow) : (hist_flow[k] == r2_flow);
+  end
 
   always_comb begin
     logic younger;
     // the slot in R3 leaves whenever a new one is loaded, so the compare
     // does not wait for the advance
-    sel_forward = ~in_cmd & r3_ctx & (r3_flow == in_flow);
+    sel_forward = ~in_cmd & r3_ctx & match_fwd;
     younger     = sel_forward | in_cmd;
+    sel_recent  = ~younger & recent & match_recent;
+    younger     = younger | sel_recent;
     for (int k = 0; k < HIST; k++) begin
-      sel_history[k] = ~younger & hist_valid[k] & (hist_flow[k] == in_flow);
+      sel_history[k] = ~younger & hist_valid[k] & match_hist[k];
+      if (k == HIST - 1)
+        sel_history[k] = sel_history[k] & ~recent;
       younger        = younger | sel_history[k];
     end
   end
 
-  hfe_clock_gate u_cg_hist (.clk(clk), .en(hist_shift), .scan_en(scan_en), .gclk(hist_gclk));
+  hfe_clock_gate u_cg_hist (.clk(clk), .en(recent), .scan_en(scan_en), .gclk(hist_gclk));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < HIST; k++)
         hist_valid[k] <= 1'b0;
-    end else if (hist_shift) begin
+    end else if (recent) begin
       hist_valid[0] <= 1'b1;
       for (int k = 1; k < HIST; k++)
         hist_valid[k] <= hist_valid[k-1];
@@ -213,10 +251,10 @@ module hfe_merge
   end
 
   always_ff @(posedge hist_gclk) begin
-    hist_flow[0]      <= r3_flow;
-    hist_residue[0]   <= residue_next;
-    hist_res_count[0] <= res_count_next;
-    hist_class[0]     <= r3_class;
+    hist_flow[0]      <= r4_flow;
+    hist_residue[0]   <= r4_residue;
+    hist_res_count[0] <= r4_state[ST_RCNT +: 5];
+    hist_class[0]     <= r4_state[ST_CLASS +: 2];
     for (int k = 1; k < HIST; k++) begin
       hist_flow[k]      <= hist_flow[k-1];
       hist_residue[k]   <= hist_residue[k-1];
@@ -234,6 +272,8 @@ module hfe_merge
       if (sel_history[k])
         class_entering = hist_class[k];
     end
+    if (sel_recent)
+      class_entering = r4_state[ST_CLASS +: 2];
     if (sel_forward)
       class_entering = r3_class;
   end
@@ -251,6 +291,10 @@ module hfe_merge
           r3_residue   <= hist_residue[k];
           r3_res_count <= hist_res_count[k];
         end
+      end
+      if (sel_recent) begin
+        r3_residue   <= r4_residue;
+        r3_res_count <= r4_state[ST_RCNT +: 5];
       end
     end
   end
@@ -295,6 +339,6 @@ module hfe_merge
   // A beat that did not fetch continues its flow's previous beat, which must
   // still be in R3 or in the history.
   continuation_found: assert property (@(posedge clk) disable iff (!rst_n)
-    !(advance_r3 && in_valid && !in_cmd && !in_fetch && !sel_forward && (sel_history == '0)));
+    !(advance_r3 && in_valid && !in_cmd && !in_fetch && !sel_forward && !sel_recent && (sel_history == '0)));
 
 endmodule
