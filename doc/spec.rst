@@ -33,7 +33,11 @@ global-route database: mask bit 7 of each lane is driven as a constant
 rather than stored, the header's length position keeps only its sign
 bit, and three register histories are packed arrays (commit ``040442a``).
 The outputs are unchanged except that ``m_rec_mask`` bit 7 reads 1, not
-unknown, before the first record.
+unknown, before the first record. A second change was called for by the
+setup misses of run r12 at the slow corner. The lane offset, size and
+field are registered at R6 (table 5), the residue and header histories
+are filled from the R4 register (section 4.2), and the flow compares at
+R3 entry are made ahead of the slot mux. It changes no output.
 
 2. Byte stream and parsing model
 ================================

@@ -459,26 +459,61 @@ module hfe_desc
   // ---------------------------------------------------------------------------
   // Offset, size and field of every lane are registered with the pass, so
   // that the byte select behind them starts from flops. The first pass is
-  // chosen from R5, each further pass from the R6 field set.
+  // chosen from R5, each further pass from the R6 field set. In the first
+  // pass lane k takes the kept field of rank k whether or not it is in
+  // range, and only its valid waits for the range; the lane outputs are
+  // then forced to zero while the lane is not valid.
   logic [LANES-1:0]   lane_valid_q;
   logic [6*LANES-1:0] lane_offset_q;
   logic [3*LANES-1:0] lane_size_q;
   logic [4*LANES-1:0] lane_field_q;
+  logic [NFIELD-1:0]  pick_more  [LANES];
+  logic [NFIELD-1:0]  pick_first [LANES];
+  logic [12:0]        take_more  [LANES];
+  logic [12:0]        take_first [LANES];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < NFIELD; i++) begin
+        pick_more[k][i]  = r6_rec[i] & ({1'b0, r6_rank[i]} == r6_next[k]);
+        pick_first[k][i] = kept[i] & (rec_rank[i] == 4'(k));
+      end
+    end
+  end
+
+  // offset, size and field of the picked field, each bit an OR tree
+  always_comb begin
+    logic [NFIELD-1:0] more_bit;
+    logic [NFIELD-1:0] first_bit;
+    for (int k = 0; k < LANES; k++) begin
+      for (int b = 0; b < 13; b++) begin
+        for (int i = 0; i < NFIELD; i++) begin
+          if (b < 6) begin
+            more_bit[i]  = r6_end[i][b];
+            first_bit[i] = r5_end[i][b];
+          end else if (b < 9) begin
+            more_bit[i]  = r6_size[i][b-6];
+            first_bit[i] = r5_size[i][b-6];
+          end else begin
+            more_bit[i]  = ((i >> (b - 9)) & 1) != 0;
+            first_bit[i] = ((i >> (b - 9)) & 1) != 0;
+          end
+        end
+        take_more[k][b]  = |(pick_more[k] & more_bit);
+        take_first[k][b] = |(pick_first[k] & first_bit);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       lane_valid_q <= '0;
     else if (advance6) begin
       for (int k = 0; k < LANES; k++) begin
-        logic any;
-        any = 1'b0;
-        for (int i = 0; i < NFIELD; i++) begin
-          if (r6_more_q)
-            any = any | (r6_rec[i] & ({1'b0, r6_rank[i]} == r6_next[k]));
-          else
-            any = any | (rec[i] & (rec_rank[i] == 4'(k)));
-        end
-        lane_valid_q[k] <= any & (r6_more_q | r6_new);
+        if (r6_more_q)
+          lane_valid_q[k] <= |pick_more[k];
+        else
+          lane_valid_q[k] <= r5_valid & r5_tmpl_ok & (|(pick_first[k] & reach));
       end
     end
   end
@@ -486,35 +521,21 @@ module hfe_desc
   always_ff @(posedge clk) begin
     if (advance6) begin
       for (int k = 0; k < LANES; k++) begin
-        logic       pick;
-        logic [5:0] offset;
-        logic [2:0] size;
-        logic [3:0] field;
-        offset = '0;
-        size   = '0;
-        field  = '0;
-        for (int i = 0; i < NFIELD; i++) begin
-          if (r6_more_q) begin
-            pick   = r6_rec[i] & ({1'b0, r6_rank[i]} == r6_next[k]);
-            offset = offset | ({6{pick}} & r6_end[i]);
-            size   = size   | ({3{pick}} & r6_size[i]);
-          end else begin
-            pick   = rec[i] & (rec_rank[i] == 4'(k));
-            offset = offset | ({6{pick}} & r5_end[i]);
-            size   = size   | ({3{pick}} & r5_size[i]);
-          end
-          field = field | ({4{pick}} & 4'(i));
-        end
-        lane_offset_q[6*k +: 6] <= offset;
-        lane_size_q[3*k +: 3]   <= size;
-        lane_field_q[4*k +: 4]  <= field;
+        if (r6_more_q)
+          {lane_field_q[4*k +: 4], lane_size_q[3*k +: 3], lane_offset_q[6*k +: 6]} <= take_more[k];
+        else
+          {lane_field_q[4*k +: 4], lane_size_q[3*k +: 3], lane_offset_q[6*k +: 6]} <= take_first[k];
       end
     end
   end
 
-  assign lane_valid  = lane_valid_q;
-  assign lane_offset = lane_offset_q;
-  assign lane_size   = lane_size_q;
-  assign lane_field  = lane_field_q;
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_valid[k]         = lane_valid_q[k];
+      lane_offset[6*k +: 6] = lane_offset_q[6*k +: 6] & {6{lane_valid_q[k]}};
+      lane_size[3*k +: 3]   = lane_size_q[3*k +: 3]   & {3{lane_valid_q[k]}};
+      lane_field[4*k +: 4]  = lane_field_q[4*k +: 4]  & {4{lane_valid_q[k]}};
+    end
+  end
 
 endmodule
