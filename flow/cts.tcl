@@ -246,7 +246,7 @@ global_connect
 # run r12's tree from -333 to -179 ps in 250 iterations (22 minutes on
 # four threads). The iteration cap bounds the stage's time.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300
+repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300 -verbose
 detailed_placement
 
 # Hold repair with propagated clocks, at both corners. Inputs are timed
@@ -256,7 +256,7 @@ detailed_placement
 # buffers. The margin covers the change from placement estimates to
 # extracted wires.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 global_connect
 
