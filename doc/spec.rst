@@ -37,7 +37,8 @@ unknown, before the first record. A second change was called for by the
 setup misses of run r12 at the slow corner. The lane offset, size and
 field are registered at R6 (table 5), the residue and header histories
 are filled from the R4 register (section 4.2), and the flow compares at
-R3 entry are made ahead of the slot mux. It changes no output.
+R3 entry are made ahead of the slot mux (commits ``2b7fc90`` to
+``f19b20c``). It changes no output.
 
 2. Byte stream and parsing model
 ================================

@@ -112,7 +112,7 @@ database, and the four-state reset simulation.
 | `make place` | floorplan, power grid, scan flop swap, global placement, scan stitching and detailed placement in `build/pnr/` |
 | `make gds` | clock tree, global and detailed routing, fillers, final database and GDS (`build/pnr/6_final.gds`) |
 | `make views` | hand-off views in `build/views/`: netlists, SPEF, Liberty at SS and FF, LEF abstract, SDC, GDS |
-| `make signoff` | everything to GDS, the views, the project's own checks and `signoff run signoff/hfe.toml`; `DRT_END_ITER=N` makes N (counted from 0) the detailed router's last iteration (default 64), `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | everything to GDS, the views, the project's own checks and `signoff run signoff/hfe.toml`; `DRT_END_ITER=N` makes N (counted from 0) the detailed router's last iteration (default 64), `DRT_THREADS` sets the router's threads (default `THREADS`), `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | the placed design against the floorplan and scan targets (chains traced port to port) |
 | `make scan-shift-sim` | a pattern flushed through every chain of a netlist (Icarus) |
 | `make model` | the two Murphi models of the ring commands and the context pipeline |
