@@ -564,6 +564,11 @@ its M4 pins on the M4 track grid. A 2.16 um margin surrounds the core.
    Starting utilization             45.81%
    ===============================  ==========================
 
+The outline stayed fixed through the two RTL changes after the freeze
+(section 1). Their synthesized netlist has 58,186 instances of
+8,023.6 um2, which gives 46.21% starting utilization in the same core
+(run r13).
+
 10.2 Macros and pins
 --------------------
 

@@ -41,8 +41,15 @@ layout netlist with the RTL (mask bit 7 driven as a constant, the header's
 length position cut to its sign bit, three histories packed). It passed
 that comparison and the function checks on its synthesized netlist, and
 the CI dry runs of commits `2a33d3a` and `fb544e6` on clean clones
-passed, but it has not been through
-the layout: the figures below are r12's, on the RTL of the freeze.
+passed. A second RTL change (commits `2b7fc90` to `f19b20c`) answers
+r12's worst setup paths, and the flow now buffers every port and repairs
+setup and hold after the clock tree (`38fd864`). Run r13, a clean clone
+of these commits, has taken both through the clock tree and global
+routing: setup -112.1 ps and hold -15.2 ps after the tree, setup
+-143.5 ps and hold -1.0 ps on global-route estimates at SS, no overflow
+(`runs/README.rst`). Its detailed routing and sign-off had not ended at
+this commit, so the figures below are still r12's, on the RTL of the
+freeze.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
