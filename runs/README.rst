@@ -33,7 +33,7 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r10    clock tree       3          -346.0      -166.2       --        --        --      --              ``r10_first_clock_tree.rst``
    r11    global route     3          -372.4      -164.0       -82.5     0         23,686  63,638 / 9,900  ``r11_first_full_pass.rst``
    r12    sign-off         3          -336.4      -109.9       -72.1     0         1,386   63,647 / 9,903  ``r12_first_signoff_run.rst``
-   r13    global route     3          -143.5      -44.2        -1.0      0         --      --              this table
+   r13    sign-off         3          -134.5      -23.3        +3.5      0         0       74,771 / 10,758 ``r13_closure_pass.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ==============  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -44,14 +44,13 @@ router's marker count after its first iteration, where the run stopped.
 r12's figures are sign-off's, on extracted parasitics (hold at SS, the
 worst corner), and its DRC count is the router checker's marker count in
 the sign-off routing check after two router iterations. The layout
-picture of r11's placement is ``place.png`` and that of r12's final
-database is ``final.png``. ``signoff.csv`` holds r12's main figures,
-written by ``signoff run signoff/hfe.toml --record``; the sign-off
-check ``record`` compares later runs with it.
+picture of r11's placement is ``place.png``. ``signoff.csv`` holds the
+main figures of the latest sign-off run, written by ``signoff run
+signoff/hfe.toml --record``; the sign-off check ``record`` compares later
+runs with it.
 
-r13 is a clean clone of commit ``ec2d7db``: the second RTL change after
-the freeze and the flow's port buffers with setup and hold repair after
-the tree. Its figures are from the global-route stage (hold at the worst
-corner of the two that the flow loads, on routing estimates); after the
-tree they were -112.1 ps, -24.7 ns and -15.2 ps of hold. Its detailed
-routing was still running when this row was written.
+r13 is the second complete ``make signoff`` run, on the second RTL change
+after the freeze with port buffers and setup and hold repair after the
+tree. Its figures are sign-off's (hold at FF, the worst corner), its DRC
+count is the router's and the deck's (both none). ``final.png`` is r13's
+final database, and ``signoff.csv`` holds r13's figures.

@@ -11,78 +11,67 @@ and three extraction lanes.
 
 ![Final layout](runs/final.png)
 
-The picture is the final database of run r12 (residue macros on the
+The picture is the final database of run r13 (residue macros on the
 north edge, state and template macros on the south edge, flops in green,
 logic in blue, pins in red).
 
 ## Status
 
-The design is **not signed off**. Run r12 is the first complete
-`make signoff` run: from a clean clone of commit `82ab973` (with the
-final-stage and GDS fixes of `b1a53a9` and `78394b5`, taken in while it
-ran) it built every stage to a GDS and the hand-off views, ran the
-project's own checks, and ran `signoff run signoff/hfe.toml` in both
-modes at the SS, TT and FF corners. Detailed routing was capped at two
-iterations (`make signoff DRT_END_ITER=1`) so that the run ended in a
-bounded time. The verdict was SIGNOFF FAIL: nine checks failed only on
-rows of `signoff/pending` that r11 had left for them and that r12 no
-longer needed (every other item of them passed), and rtl, routing, drc,
-lvs, slack, electrical and record are open. Those rows were removed
-after the run. A second sign-off run on the same build with `--record`
-wrote `runs/signoff.csv` and ended with 22 checks passed and rtl,
-routing, drc, lvs, slack and electrical open, which are the six rows of
-`signoff/pending`.
+The design is **not signed off**: setup at the slow corner in the
+functional mode is open, and every other check passes. Run r13 is a
+complete `make signoff` run from a clean clone of main (commit
+`ec2d7db` for every stage that ran; documents and the open-item list
+were brought to `31c144e` before its sign-off step). It built every
+stage to a GDS and the hand-off views, ran the project's own checks, and
+ran `signoff run signoff/hfe.toml` in both modes at the SS, TT and FF
+corners. The verdict was
+
+    SIGNOFF OPEN hfe (not signed off): 27 passed; open: slack
+
+with the one row of `signoff/pending`. The detailed router ended with no
+violation after five iterations (`make signoff THREADS=12 DRT_THREADS=14
+DRT_END_ITER=9`). The record is `runs/r13_closure_pass.rst`, and
+`runs/signoff.csv` holds its figures.
 
 The RTL was frozen at commit `c9dd937` with the outline fixed at a
-187.920 x 207.360 um core (192.240 x 211.680 um die, starting
-utilization 45.81%, specification section 10.1). One RTL change followed,
-at commit `040442a`, called for by the sign-off comparison of the
-layout netlist with the RTL (mask bit 7 driven as a constant, the header's
-length position cut to its sign bit, three histories packed). It passed
-that comparison and the function checks on its synthesized netlist, and
-the CI dry runs of commits `2a33d3a` and `fb544e6` on clean clones
-passed. A second RTL change (commits `2b7fc90` to `f19b20c`) answers
-r12's worst setup paths, and the flow now buffers every port and repairs
-setup and hold after the clock tree (`38fd864`). Run r13, a clean clone
-of these commits, has taken both through the clock tree and global
-routing: setup -112.1 ps and hold -15.2 ps after the tree, setup
--143.5 ps and hold -1.0 ps on global-route estimates at SS, no overflow
-(`runs/README.rst`). Its detailed routing and sign-off had not ended at
-this commit, so the figures below are still r12's, on the RTL of the
-freeze.
+187.920 x 207.360 um core (192.240 x 211.680 um die, specification
+section 10.1). Two RTL changes followed, each called for by a report:
+`040442a` by the sign-off comparison of the layout netlist with the RTL
+(mask bit 7 driven as a constant, the header's length position cut to
+its sign bit, three histories packed), and `2b7fc90` to `f19b20c` by
+run r12's setup misses (descriptor lane registers at R6, histories
+filled from R4, early flow compares). r13 carries both, with 46.21%
+starting utilization in the same outline.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 0.909 ns | setup -336.4 ps at SS (1,398 endpoints, -109.9 ns in all); +6.5 ps at TT, +194.0 ps at FF; no timing repair after the tree | r12 sign-off | open |
-| Hold | 8 ps uncertainty | -72.1 ps at SS, -56.6 ps at TT, -49.1 ps at FF (stream inputs into the ingress slots) | r12 sign-off | open |
-| Ring clock | 8 ns | met at every corner | r12 sign-off | met |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 32.0 ps; port registers within 24.7 ps of the mean (limit 45.5) | r12 sign-off clocks | met |
-| Beat rate, four banks | 100% | 100 | r12 sign-off bench | met |
-| Beat rate, one bank | at least 50% | 50.88 | r12 sign-off bench | met |
-| Latency without contention | at most 8 cycles | 8 | r12 sign-off bench | met |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r12 sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r12 sign-off mutants | met |
-| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 56,937 synthesized, 63,647 placed | r12 | met |
-| Starting utilization | 46% | 45.81% | r12 floorplan check | met |
-| Outline height to width | 1:1 to 1.25:1 | 1.10 | r12 floorplan check | met |
-| SLVT share | at most 35% | 8.9% of 63,647 | r12 final database | met |
-| Approved cells only | all | all approved | r12 final database | met |
-| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,474 to 1,477 flops traced port to port; SCAN SHIFT PASS on all eight (routed netlist) | r12 | met |
-| Reserved M7 tracks free | every third track | no block metal on any of 1,002 tracks (final database and LEF abstract) | r12 | met |
-| Power | workload at 0.909 ns | 57.7 mW at TT (macros 27.9 mW, 3.10 mW each, above the assumed 3, 2 and 2.5 mW) | r12 sign-off power | measured |
-| Static IR drop | at most 2.5% per rail | VDD 1.27%, VSS 1.65% | r12 sign-off ir | met |
-| Routing, DRC, LVS | clean | 1,386 router markers and 91 shorts after two iterations; 57 DRC markers; 60 LVS shorts | r12 sign-off | open |
-| Electrical | Liberty and SDC limits, a buffer at every port | 6 pins over the slew limit; 617 ports without a buffer | r12 sign-off | open |
-| Sign-off | SIGNOFF PASS | 22 checks pass; open: rtl, routing, drc, lvs, slack, electrical | r12 | open |
+| Core clock | 0.909 ns | setup -134.5 ps at SS (626 of 25,100 endpoints, -23.25 ns in all); +112.6 ps at TT, +196.0 ps at FF | r13 sign-off | open |
+| Hold | 8 ps uncertainty | +6.1 ps at SS, +3.9 ps at TT, +3.5 ps at FF, both modes | r13 sign-off | met |
+| Ring clock | 8 ns | met at every corner | r13 sign-off | met |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 37.1 ps; port registers within 44.5 ps of the mean at SS (limit 45.45) | r13 sign-off clocks | met |
+| Beat rate, four banks | 100% | 100 | r13 sign-off bench | met |
+| Beat rate, one bank | at least 50% | 50.88 | r13 sign-off bench | met |
+| Latency without contention | at most 8 cycles | 8 | r13 sign-off bench | met |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r13 sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r13 sign-off mutants | met |
+| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 58,186 synthesized, 74,771 in the final database | r13 | met |
+| Starting utilization | 46% | 46.21% | r13 floorplan check | met |
+| Outline height to width | 1:1 to 1.25:1 | 1.10 | r13 floorplan check | met |
+| SLVT share | at most 35% | 7.1% of 74,771 | r13 final database | met |
+| Approved cells only | all | all approved | r13 final database | met |
+| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,477 to 1,482 flops traced port to port; SCAN SHIFT PASS on all eight (routed netlist) | r13 | met |
+| Reserved M7 tracks free | every third track | no block metal on any of 1,002 tracks (final database and LEF abstract) | r13 | met |
+| Power | workload at 0.909 ns | 61.6 mW at TT (macros 27.9 mW, each above the assumed 3, 2 and 2.5 mW) | r13 sign-off power | measured |
+| Static IR drop | at most 2.5% per rail | VDD 1.19%, VSS 1.77% | r13 sign-off ir | met |
+| Routing, DRC, LVS | clean | no router violation; no DRC marker in the rules judged (88 of 440 windows); LVS clean | r13 sign-off | met |
+| Electrical | Liberty and SDC limits, a buffer at every port | every limit met, every port buffered | r13 sign-off | met |
+| RTL against layout | equal | 7 of 7 items (12 of 37,243 points on random cycles) | r13 sign-off rtl | met |
+| Sign-off | SIGNOFF PASS | 27 checks pass; open: slack | r13 | open |
 
-What is open is listed with its figure in `signoff/pending`, and
-`runs/r12_first_signoff_run.rst` gives the misses by class as the closure
-plan. The project's floorplan check stopped on r12's routed database in
-the `make signoff` run (a Tcl binding it used takes no arguments); the
-script was fixed at `71eb10c` and rerun by hand on that database, where
-every target was met. The sign-off command measures clock-pin slew
-itself; the mode SDCs set no slew limit on clock paths, so the project
-has no clock slew script of its own.
+The open item is listed with its figure in `signoff/pending`, and
+`runs/r13_closure_pass.rst` gives the next steps. The sign-off command
+measures clock-pin slew itself; the mode SDCs set no slew limit on clock
+paths, so the project has no clock slew script of its own.
 
 ## Tools
 
