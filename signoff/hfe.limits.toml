@@ -115,3 +115,9 @@ min    = 50
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 8
+
+# Outline fixed at RTL freeze: 192.240 x 211.680 um die for 46% starting
+# utilization, height to width 1.10
+[[goal]]
+figure = "die_area_um2"
+max    = 40694
