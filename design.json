@@ -70,7 +70,7 @@
       "+test=handshake +kinds=12 +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=random +seed=11",
-      "+test=gaps +seed=12"
+      "+test=full_beats +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

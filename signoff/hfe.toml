@@ -85,3 +85,15 @@ reason = "command holding register, unchanged from the request toggle until the 
 scheme = "qualified"
 from   = ["rd_data"]
 reason = "template read data, held by the core from the acknowledge toggle until the next request; the ring node reads it only after the acknowledge has passed u_ring_cdc.u_ack_sync"
+
+# ------------------------------------------------------------------
+# Further bench runs
+# ------------------------------------------------------------------
+
+# Second seed of the gaps run. The bench holds twelve runs at most and the
+# full-beat run took this one's place, so it stays for coverage and mutants.
+[[extra_bench]]
+top       = "hfe_tb"
+files     = ["tb/hfe_ref_pkg.sv", "tb/hfe_stim_pkg.sv", "tb/hfe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=gaps +seed=12"]

@@ -206,6 +206,8 @@ package hfe_ref_pkg;
     int           lat_checked;
     int           last_rec_pass;
     int           parse_rec_pass;
+    int           parse_hdr_passes;
+    int           last_hdr_passes;
     int           contention_beats;
     int           trace_flow = -1;   // flow to trace, -2 for every beat
 
@@ -322,6 +324,7 @@ package hfe_ref_pkg;
       passes = 0;
       pass_base = 0;
       parse_rec_pass = -1;
+      parse_hdr_passes = 0;
 
       forever begin
         ce = cls_tab[c.cls];
@@ -414,6 +417,7 @@ package hfe_ref_pkg;
           groups = 1;
         passes = passes + groups;
         pass_base = pass_base + groups;
+        parse_hdr_passes = parse_hdr_passes + 1;
 
         // header closure
         if (c.len_ok && nr <= n) begin
@@ -503,6 +507,7 @@ package hfe_ref_pkg;
         if (i == 0) begin
           p0 = passes;
           last_rec_pass = parse_rec_pass;
+          last_hdr_passes = parse_hdr_passes;
         end
         if (recs.size() > 0) begin
           recs[recs.size() - 1].last = 1;

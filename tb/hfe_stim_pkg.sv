@@ -404,6 +404,255 @@ package hfe_stim_pkg;
   endclass
 
   // ----------------------------------------------------------------
+  // Full-beat traffic: NVMe/TCP and RoCEv2
+  // ----------------------------------------------------------------
+
+  // Flow kinds of the full-beat run
+  localparam int FB_NVME_H2C = 0;
+  localparam int FB_NVME_C2H = 1;
+  localparam int FB_ROCE     = 2;
+
+  // Classes and templates of the full-beat run
+  localparam int FB_NVME_CLASS = 0;
+  localparam int FB_ROCE_CLASS = 1;
+  localparam int T_NVME_CMD    = 48;
+  localparam int T_NVME_RSP    = 49;
+  localparam int T_NVME_H2C    = 50;
+  localparam int T_NVME_C2H    = 51;
+  localparam int T_NVME_R2T    = 52;
+  localparam int T_ROCE_BTH    = 56;
+  localparam int T_ROCE_RETH   = 57;
+  localparam int T_ROCE_AETH   = 58;
+
+  // NVMe/TCP PDU types
+  localparam int NVME_CMD = 8'h04;
+  localparam int NVME_RSP = 8'h05;
+  localparam int NVME_H2C = 8'h06;
+  localparam int NVME_C2H = 8'h07;
+  localparam int NVME_R2T = 8'h09;
+
+  // RoCEv2 reliable-connection opcodes
+  localparam int RC_SEND_ONLY    = 8'h04;
+  localparam int RC_WRITE_FIRST  = 8'h06;
+  localparam int RC_WRITE_MIDDLE = 8'h07;
+  localparam int RC_WRITE_LAST   = 8'h08;
+  localparam int RC_WRITE_ONLY   = 8'h0A;
+  localparam int RC_READ_REQUEST = 8'h0C;
+  localparam int RC_READ_RESP    = 8'h10;
+  localparam int RC_ACK          = 8'h11;
+
+  localparam int ROCE_PMTU = 4096;
+
+  class full_beat_mix;
+    logic [255:0] word[int];
+    int           tnums[$];
+    logic [31:0]  centry[2];
+    int           map_class[$];
+    int           map_index[$];
+    int           map_tmpl[$];
+
+    function void put(int t, int offs[$], int sizes[$]);
+      word[t] = '0;
+      foreach (offs[i])
+        word[t][16*i +: 16] = descriptor(offs[i], sizes[i]);
+      tnums.push_back(t);
+    endfunction
+
+    function void map(int c, int code, int t);
+      map_class.push_back(c);
+      map_index.push_back(code & 31);
+      map_tmpl.push_back(t);
+    endfunction
+
+    function new();
+      // NVMe/TCP: common header, then the PDU-specific header
+      put(T_NVME_CMD, '{0, 1, 4, 8, 10, 12, 32, 40, 47, 48, 56}, '{1, 1, 4, 1, 2, 4, 8, 4, 1, 8, 2});
+      put(T_NVME_RSP, '{0, 4, 8, 16, 20, 22}, '{1, 4, 4, 2, 2, 2});
+      put(T_NVME_H2C, '{0, 1, 4, 8, 10, 12, 16}, '{1, 1, 4, 2, 2, 4, 4});
+      put(T_NVME_C2H, '{0, 1, 4, 8, 12, 16}, '{1, 1, 4, 2, 4, 4});
+      put(T_NVME_R2T, '{0, 4, 8, 10, 12, 16}, '{1, 4, 2, 2, 4, 4});
+
+      // RoCEv2 from the UDP header: UDP length, BTH, then RETH or AETH
+      put(T_ROCE_BTH, '{4, 8, 9, 13, 17}, '{2, 1, 1, 3, 3});
+      put(T_ROCE_RETH, '{4, 8, 9, 13, 17, 20, 28, 32}, '{2, 1, 1, 3, 3, 8, 4, 4});
+      put(T_ROCE_AETH, '{4, 8, 9, 13, 17, 20, 21}, '{2, 1, 1, 3, 3, 1, 3});
+
+      // PLEN counts the whole PDU and the UDP length the whole datagram
+      centry[FB_NVME_CLASS] = class_entry(0, 1, 0, 4, 4, 0, 8'h00);
+      centry[FB_ROCE_CLASS] = class_entry(8, 1, 1, 4, 2, 0, 8'h00);
+
+      map(FB_NVME_CLASS, NVME_CMD, T_NVME_CMD);
+      map(FB_NVME_CLASS, NVME_RSP, T_NVME_RSP);
+      map(FB_NVME_CLASS, NVME_H2C, T_NVME_H2C);
+      map(FB_NVME_CLASS, NVME_C2H, T_NVME_C2H);
+      map(FB_NVME_CLASS, NVME_R2T, T_NVME_R2T);
+      map(FB_ROCE_CLASS, RC_SEND_ONLY, T_ROCE_BTH);
+      map(FB_ROCE_CLASS, RC_WRITE_FIRST, T_ROCE_RETH);
+      map(FB_ROCE_CLASS, RC_WRITE_MIDDLE, T_ROCE_BTH);
+      map(FB_ROCE_CLASS, RC_WRITE_LAST, T_ROCE_BTH);
+      map(FB_ROCE_CLASS, RC_WRITE_ONLY, T_ROCE_RETH);
+      map(FB_ROCE_CLASS, RC_READ_REQUEST, T_ROCE_RETH);
+      map(FB_ROCE_CLASS, RC_READ_RESP, T_ROCE_AETH);
+      map(FB_ROCE_CLASS, RC_ACK, T_ROCE_AETH);
+    endfunction
+  endclass
+
+  // One flow of the full-beat run. A segment always ends at a PDU or
+  // packet end; its bytes wait in the queue until it is cut into beats.
+  class full_beat_flow;
+    int          flow;
+    int          kind;
+    int          cls;
+    int          base;
+    logic [7:0]  bytes[$];
+    int          seg_len[$];
+    int          open_len;
+    int          pdus;
+    prng         r;
+
+    function new(int f, int k, prng rr);
+      flow = f;
+      kind = k;
+      r = rr;
+      cls = (k == FB_ROCE) ? FB_ROCE_CLASS : FB_NVME_CLASS;
+      base = (k == FB_ROCE) ? T_ROCE_BTH : T_NVME_CMD;
+      open_len = 0;
+      pdus = 0;
+    endfunction
+
+    function void fill(int n);
+      for (int i = 0; i < n; i++)
+        bytes.push_back(r.byte8());
+    endfunction
+
+    function void close_segment();
+      seg_len.push_back(open_len);
+      open_len = 0;
+    endfunction
+
+    // I/O size: 4 KiB mostly, some 512 B and 16 KiB
+    function int io_size();
+      int c;
+      c = r.below(100);
+      if (c < 80)
+        return 4096;
+      if (c < 90)
+        return 512;
+      return 16384;
+    endfunction
+
+    // NVMe/TCP PDU without digests: HLEN header bytes, then data at PDO
+    function void nvme_pdu(int pdu_type, int hlen, int data_len);
+      int start;
+      int plen;
+      start = bytes.size();
+      plen = hlen + data_len;
+      fill(plen);
+      bytes[start] = 8'(pdu_type);
+      bytes[start + 2] = 8'(hlen);
+      bytes[start + 3] = (data_len > 0) ? 8'(hlen) : 8'h00;
+      for (int i = 0; i < 4; i++)
+        bytes[start + 4 + i] = 8'(plen >> (8 * i));
+      open_len = open_len + plen;
+      pdus++;
+    endfunction
+
+    // RoCEv2 packet from the UDP header to the ICRC
+    function void roce_packet(int opcode, int ext_len, int payload);
+      int start;
+      int udp_len;
+      start = bytes.size();
+      udp_len = 8 + 12 + ext_len + payload + 4;
+      fill(udp_len);
+      bytes[start + 2] = 8'h12;
+      bytes[start + 3] = 8'hB7;
+      bytes[start + 4] = 8'(udp_len >> 8);
+      bytes[start + 5] = 8'(udp_len);
+      bytes[start + 8] = 8'(opcode);
+      bytes[start + 9] = bytes[start + 9] & 8'hC0;
+      open_len = open_len + udp_len;
+      close_segment();
+      pdus++;
+    endfunction
+
+    function void roce_write(int len);
+      int packets;
+      packets = (len + ROCE_PMTU - 1) / ROCE_PMTU;
+      if (packets == 1) begin
+        roce_packet(RC_WRITE_ONLY, 16, len);
+        return;
+      end
+      roce_packet(RC_WRITE_FIRST, 16, ROCE_PMTU);
+      for (int i = 1; i < packets - 1; i++)
+        roce_packet(RC_WRITE_MIDDLE, 0, ROCE_PMTU);
+      roce_packet(RC_WRITE_LAST, 0, len - (packets - 1) * ROCE_PMTU);
+    endfunction
+
+    // Next unit of the flow's traffic, as one or more segments
+    function void new_unit();
+      int c;
+      c = r.below(100);
+      case (kind)
+        FB_NVME_H2C: begin
+          if (c < 60) begin
+            repeat (r.range(1, 4))
+              nvme_pdu(NVME_CMD, 72, 0);
+          end else begin
+            nvme_pdu(NVME_H2C, 24, io_size());
+          end
+          close_segment();
+        end
+        FB_NVME_C2H: begin
+          if (c < 50) begin
+            nvme_pdu(NVME_C2H, 24, io_size());
+            nvme_pdu(NVME_RSP, 24, 0);
+          end else if (c < 70) begin
+            nvme_pdu(NVME_R2T, 24, 0);
+          end else begin
+            repeat (r.range(1, 4))
+              nvme_pdu(NVME_RSP, 24, 0);
+          end
+          close_segment();
+        end
+        default: begin
+          if (c < 30)
+            roce_packet(RC_SEND_ONLY, 0, 64);
+          else if (c < 50)
+            roce_write(4096);
+          else if (c < 60)
+            roce_write(16384);
+          else if (c < 70)
+            roce_packet(RC_READ_REQUEST, 16, 0);
+          else if (c < 85)
+            roce_packet(RC_READ_RESP, 4, 4096);
+          else
+            roce_packet(RC_ACK, 4, 0);
+        end
+      endcase
+    endfunction
+
+    // Beat sizes of the next segment: full beats, the rest in the last
+    function void next_segment(ref int sizes[$]);
+      int left;
+      sizes = {};
+      if (seg_len.size() == 0)
+        new_unit();
+      left = seg_len.pop_front();
+      while (left > 64) begin
+        sizes.push_back(64);
+        left = left - 64;
+      end
+      sizes.push_back(left);
+    endfunction
+
+    function void take(int n, output logic [511:0] compact);
+      compact = '0;
+      for (int k = 0; k < n; k++)
+        compact[8*k +: 8] = bytes.pop_front();
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------
   // Keep patterns
   // ----------------------------------------------------------------
 

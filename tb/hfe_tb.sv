@@ -216,6 +216,10 @@ module hfe_tb;
   bit       require_clean = 0;
   longint   burst_first_acc = -1;
   longint   burst_passes = 0;
+  longint   meas_extra_passes = 0;
+  longint   meas_multi_beats = 0;
+  longint   meas_header_beats = 0;
+  longint   meas_field_beats = 0;
 
   function automatic void fail(string msg);
     model.fail(msg);
@@ -266,8 +270,16 @@ module hfe_tb;
       if (!cur_valid)
         fail("bench error: handshake without a beat");
       p = model.accept_beat(cur.flow, cur.n, cur.compact, cur.st, cur.en, cycle);
-      if (meas_on)
+      if (meas_on) begin
         meas_accepted = meas_accepted + 1;
+        meas_extra_passes = meas_extra_passes + p - 1;
+        if (p > 1)
+          meas_multi_beats = meas_multi_beats + 1;
+        if (model.last_hdr_passes > 1)
+          meas_header_beats = meas_header_beats + 1;
+        if (p > model.last_hdr_passes)
+          meas_field_beats = meas_field_beats + 1;
+      end
       if (require_clean && p > 1)
         fail($sformatf("bench error: workload beat of flow %0d needs %0d passes", cur.flow, p));
       case (cur.lat_mode)
@@ -2545,6 +2557,127 @@ module hfe_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Test: full beats of NVMe/TCP and RoCEv2 traffic
+  // ----------------------------------------------------------------
+
+  // Traffic mix, by unit of a flow's traffic (one segment unless noted).
+  // Every segment ends at a PDU or packet end, and every beat but the
+  // last of a segment carries 64 bytes. No digests, no in-capsule data.
+  //
+  //   flows   kind                  unit                                share
+  //   8       NVMe/TCP, host to     1 to 4 CapsuleCmd (72 B each)         60%
+  //           controller            H2CData, 24 B + I/O size              40%
+  //   8       NVMe/TCP, controller  C2HData + CapsuleResp in one          50%
+  //           to host               R2T (24 B)                            20%
+  //                                 1 to 4 CapsuleResp (24 B each)        30%
+  //   16      RoCEv2 RC, from the   SEND Only, 64 B payload (88 B)        30%
+  //           UDP header            RDMA WRITE, 4 KiB (one packet)        20%
+  //                                 RDMA WRITE, 16 KiB (four packets)     10%
+  //                                 RDMA READ Request (40 B)              10%
+  //                                 RDMA READ Response Only, 4 KiB        15%
+  //                                 ACK (28 B)                            15%
+  //
+  // I/O size is 4 KiB (80%), 512 B (10%) or 16 KiB (10%), the RoCEv2 path
+  // MTU 4 KiB, and each RoCEv2 packet its own segment. Templates take 11
+  // fields of a CapsuleCmd, 7 of an H2CData, 6 of the other NVMe/TCP PDUs,
+  // 8 of a packet with a RETH, 7 with an AETH and 5 of a bare BTH.
+
+  function automatic void push_full_segment(full_beat_flow g);
+    int sizes[$];
+    g.next_segment(sizes);
+    foreach (sizes[i]) begin
+      beat_t b;
+      b.flow = g.flow;
+      b.st = (i == 0);
+      b.en = (i == sizes.size() - 1);
+      b.idle = 0;
+      b.n = sizes[i];
+      g.take(b.n, b.compact);
+      b.keep = (b.n == 64) ? '1 : (64'd1 << b.n) - 64'd1;
+      for (int k = 0; k < 8; k++)
+        b.data[64*k +: 64] = rng.next();
+      for (int k = 0; k < b.n; k++)
+        b.data[8*k +: 8] = b.compact[8*k +: 8];
+      b.lat_mode = LAT_NONE;
+      beat_q.push_back(b);
+    end
+  endfunction
+
+  task automatic test_full_beats();
+    bit            taken[int];
+    int            fl[$];
+    full_beat_mix  mix;
+    full_beat_flow fb[int];
+    int            st;
+    int            segments;
+    longint        pdus;
+    real           rate;
+    real           extra;
+    mix = new();
+    for (int bk = 0; bk < 4; bk++)
+      for (int i = 0; i < 8; i++) begin
+        int f;
+        int kind;
+        f = pick_new_flow(bk, taken);
+        kind = (i < 2) ? FB_NVME_H2C : (i < 4) ? FB_NVME_C2H : FB_ROCE;
+        fb[f] = new(f, kind, rng);
+        fl.push_back(f);
+      end
+    power_up();
+
+    // templates, classes and type maps
+    foreach (mix.tnums[i])
+      write_template(mix.tnums[i], mix.word[mix.tnums[i]]);
+    write_class(FB_NVME_CLASS, mix.centry[FB_NVME_CLASS]);
+    write_class(FB_ROCE_CLASS, mix.centry[FB_ROCE_CLASS]);
+    foreach (mix.map_class[i])
+      write_type(mix.map_class[i], mix.map_index[i], mix.map_tmpl[i]);
+    ring_sync();
+    foreach (fl[i])
+      do
+        init_flow(fl[i], fb[fl[i]].cls, fb[fl[i]].base, st);
+      while (st != ST_DONE);
+    ring_sync();
+    wait_quiet();
+
+    // segments of flows drawn at random, offered back to back
+    ready_mode = 0;
+    meas_on = 1;
+    segments = 0;
+    while (model.beats_seen + beat_q.size() < 24000) begin
+      push_full_segment(fb[fl[rng.below(fl.size())]]);
+      segments++;
+      wait_q(64);
+    end
+    wait_sent();
+    meas_on = 0;
+    finish_test();
+    if (model.failed)
+      return;
+
+    if (meas_offered == 0 || meas_accepted == 0) begin
+      fail("no beat offered in the measured phase");
+      return;
+    end
+    pdus = 0;
+    foreach (fb[f])
+      pdus = pdus + fb[f].pdus;
+    rate = 100.0 * meas_accepted / meas_offered;
+    extra = 100.0 * meas_multi_beats / meas_accepted;
+    $display("measured: %0d beats accepted over %0d offered cycles, %0d segments, %0d PDUs and packets",
+             meas_accepted, meas_offered, segments, pdus);
+    $display("extra passes %0d; beats with extra passes %0d (header passes %0d, field passes %0d)",
+             meas_extra_passes, meas_multi_beats, meas_header_beats, meas_field_beats);
+    $display("FIGURE full_beat_rate_pct %0.2f", rate);
+    $display("FIGURE full_beat_extra_pass_pct %0.2f", extra);
+
+    // Every extra pass holds the input for one cycle. The margin covers
+    // the skid buffer and the passes still owed when the stream stops.
+    if (meas_accepted + meas_extra_passes > meas_offered + 40)
+      fail($sformatf("%0d beats and %0d extra passes in %0d offered cycles", meas_accepted, meas_extra_passes, meas_offered));
+  endtask
+
+  // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
 
@@ -2570,7 +2703,7 @@ module hfe_tb;
     void'($value$plusargs("dbg_from=%d", dbg_from));
     void'($value$plusargs("dbg_to=%d", dbg_to));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    known = '{"workload", "one_bank", "gaps", "passes", "backpressure", "ctxinit", "ring", "handshake", "resets", "random"};
+    known = '{"workload", "one_bank", "gaps", "passes", "backpressure", "ctxinit", "ring", "handshake", "resets", "random", "full_beats"};
     found = 0;
     foreach (known[i])
       if (known[i] == test_name)
@@ -2658,6 +2791,14 @@ module hfe_tb;
     wait (run_started);
     if (test_name == "random") begin
       test_random();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "full_beats") begin
+      test_full_beats();
       end_run();
     end
   end
