@@ -220,6 +220,7 @@ module hfe_tb;
   longint   meas_multi_beats = 0;
   longint   meas_header_beats = 0;
   longint   meas_field_beats = 0;
+  longint   meas_bytes = 0;
 
   function automatic void fail(string msg);
     model.fail(msg);
@@ -272,6 +273,7 @@ module hfe_tb;
       p = model.accept_beat(cur.flow, cur.n, cur.compact, cur.st, cur.en, cycle);
       if (meas_on) begin
         meas_accepted = meas_accepted + 1;
+        meas_bytes = meas_bytes + cur.n;
         meas_extra_passes = meas_extra_passes + p - 1;
         if (p > 1)
           meas_multi_beats = meas_multi_beats + 1;
@@ -2613,6 +2615,7 @@ module hfe_tb;
     longint        pdus;
     real           rate;
     real           extra;
+    real           gbps;
     mix = new();
     for (int bk = 0; bk < 4; bk++)
       for (int i = 0; i < 8; i++) begin
@@ -2664,10 +2667,13 @@ module hfe_tb;
       pdus = pdus + fb[f].pdus;
     rate = 100.0 * meas_accepted / meas_offered;
     extra = 100.0 * meas_multi_beats / meas_accepted;
+    gbps = 8.0 * meas_bytes / (meas_offered * period_ns);
     $display("measured: %0d beats accepted over %0d offered cycles, %0d segments, %0d PDUs and packets",
              meas_accepted, meas_offered, segments, pdus);
     $display("extra passes %0d; beats with extra passes %0d (header passes %0d, field passes %0d)",
              meas_extra_passes, meas_multi_beats, meas_header_beats, meas_field_beats);
+    $display("%0d bytes, %0.2f bytes a beat, %0.1f Gb/s at the clock period", meas_bytes,
+             1.0 * meas_bytes / meas_accepted, gbps);
     $display("FIGURE full_beat_rate_pct %0.2f", rate);
     $display("FIGURE full_beat_extra_pass_pct %0.2f", extra);
 
