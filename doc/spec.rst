@@ -269,6 +269,123 @@ back-pressure and the fetches and write-backs do not collide on a bank.
 When every fetch and write-back falls in one bank it accepts at least one
 beat every two cycles.
 
+4.5 Throughput on full beats
+----------------------------
+
+The flow classifier sends full 64-byte beats, cut only where a segment
+ends. A header's first beat then usually holds all of its field ends, and
+a segment that carries several PDUs puts a header boundary inside a beat,
+so many such windows take extra passes (section 4.3). The rate on this
+traffic is a measured figure for chip integration and not a requirement
+of the block. It depends on the traffic mix, and it is given here for the
+mix of the testbench's full-beat run (``test=full_beats``), which checks
+every record against the reference model.
+
+Every segment of the run ends at a PDU or packet end, and every beat but
+the last of a segment carries 64 valid bytes, with ``s_axis_tkeep`` all
+ones. The last beat's valid bytes are its lowest ones. NVMe/TCP flows
+carry PDUs without header or data digests and without in-capsule data
+(NVM Express TCP Transport Specification, revision 1.0, PDU formats).
+RoCEv2 flows are reliable-connection queue pairs delivered from the UDP
+header on, so that the UDP length places the next packet (InfiniBand
+Architecture Specification, volume 1, chapter 9, and its annex A17 on
+RoCEv2), with a path MTU of 4,096 bytes. Each RoCEv2 packet is a segment
+of its own. The two classes are set up as follows.
+
+.. table:: Table 5a. Classes of the full-beat run
+
+   =====  ========  ===========================  ==============================  =======
+   Class  Protocol  Type byte                    Length field                    len_adj
+   =====  ========  ===========================  ==============================  =======
+   0      NVMe/TCP  byte 0 (PDU-Type)            PLEN, bytes 4 to 7,             0
+                                                 little-endian
+   1      RoCEv2    byte 8 (BTH OpCode)          UDP length, bytes 4 and 5,      0
+                                                 big-endian
+   =====  ========  ===========================  ==============================  =======
+
+Each PDU type and packet kind has its own template, whose fields are
+listed in the table below. D is the I/O size: 4,096 bytes in 80% of the
+data transfers, 512 bytes in 10% and 16,384 bytes in 10%.
+
+.. table:: Table 5b. PDUs and packets of the full-beat run
+
+   =======================================  ============  ======  ===========================================
+   PDU or packet                            Size (bytes)  Fields  Fields taken
+   =======================================  ============  ======  ===========================================
+   CapsuleCmd                               72            11      PDU-Type, FLAGS, PLEN, opcode, command ID,
+                                                                  NSID, SGL address, SGL length, SGL
+                                                                  identifier, starting LBA, block count
+   CapsuleResp                              24            6       PDU-Type, PLEN, DW0, SQ head, command ID,
+                                                                  status
+   H2CData                                  24 + D        7       PDU-Type, FLAGS, PLEN, CCCID, TTAG, DATAO,
+                                                                  DATAL
+   C2HData                                  24 + D        6       PDU-Type, FLAGS, PLEN, CCCID, DATAO, DATAL
+   R2T                                      24            6       PDU-Type, PLEN, CCCID, TTAG, R2TO, R2TL
+   SEND Only, RDMA WRITE Middle and Last    24 + payload  5       UDP length, OpCode, BTH byte 1, DestQP,
+                                                                  PSN
+   RDMA WRITE First and Only, READ Request  40 + payload  8       the five above, virtual address, R_Key,
+                                                                  DMA length
+   RDMA READ Response Only, ACK             28 + payload  7       the five above, syndrome, MSN
+   =======================================  ============  ======  ===========================================
+
+The run has 32 flows, eight in each bank: two NVMe/TCP flows to the
+controller, two to the host and four RoCEv2 flows. Each segment comes
+from a flow drawn at random, so half of the segments are NVMe/TCP and
+half RoCEv2. A flow's traffic is drawn in the units below, each one
+segment unless the table says otherwise, with the share of the flow's
+units. Segments are offered back to back, with ``m_rec_ready`` held
+high.
+
+.. table:: Table 5c. Traffic units of the full-beat run
+
+   ======================  =====================================  =====
+   Flows                   Unit                                   Share
+   ======================  =====================================  =====
+   NVMe/TCP to controller  1 to 4 CapsuleCmd                      60%
+   NVMe/TCP to controller  H2CData                                40%
+   NVMe/TCP to host        C2HData and its CapsuleResp            50%
+   NVMe/TCP to host        R2T                                    20%
+   NVMe/TCP to host        1 to 4 CapsuleResp                     30%
+   RoCEv2                  SEND Only, 64-byte payload             30%
+   RoCEv2                  RDMA WRITE of 4 KiB (one packet)       20%
+   RoCEv2                  RDMA WRITE of 16 KiB (four segments)   10%
+   RoCEv2                  RDMA READ Request                      10%
+   RoCEv2                  RDMA READ Response Only, 4 KiB         15%
+   RoCEv2                  ACK                                    15%
+   ======================  =====================================  =====
+
+The run prints ``full_beat_rate_pct``, the beats accepted over the cycles
+in which a beat was offered, and ``full_beat_extra_pass_pct``, the share
+of accepted beats that took more than one pass. The figures below are
+from the bench run ``test=full_beats,seed=12`` of commit ``5264152``.
+
+.. table:: Table 5d. Full-beat run results at 0.909 ns
+
+   ====================================  ===============
+   Figure                                Value
+   ====================================  ===============
+   Beats accepted                        24,022
+   Cycles with a beat offered            26,185
+   full_beat_rate_pct                    91.74
+   Extra passes                          2,166
+   full_beat_extra_pass_pct              4.15 (996 beats)
+   Beats with an extra header pass       322
+   Beats with an extra field pass        996
+   Mean valid bytes a beat               63.01
+   Stream rate                           508.7 Gb/s
+   ====================================  ===============
+
+The stream rate is the valid bytes accepted over the offered cycles at
+0.909 ns, against the 400 Gb/s of the port. The extra passes account for
+the cycles lost: the 24,022 beats and 2,166 extra passes come to 26,188
+cycles, three more than were offered, since the passes of the last beats
+run after the stream stops. Every beat with an extra header pass also
+took a field pass. Most extra passes come from the first beat of a
+header, which holds up to eleven field ends and takes a pass for every L
+of them. The run fails when beats and extra passes exceed the offered
+cycles by more than 40, since each extra pass must cost one cycle of
+input.
+
 5. Context store
 ================
 
