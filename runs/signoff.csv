@@ -1,5 +1,7 @@
 name,figure,value
 hfe,bench_beat_rate_pct,100
+hfe,bench_full_beat_extra_pass_pct,4.15
+hfe,bench_full_beat_rate_pct,91.74
 hfe,bench_latency_cycles,8
 hfe,cell_area_um2,10757.9
 hfe,core_area_um2,38967.1
