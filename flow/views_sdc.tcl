@@ -18,7 +18,12 @@ set ::hfe_corners {slow typical fast}
 source flow/platform.tcl
 hfe_read_libs
 read_db $database
-read_spef $spef
+
+# The SPEF is read once a corner. One read with several corners loaded
+# can leave the faster corners' delays off, which moves the pick.
+foreach corner $::hfe_corners {
+    read_spef -corner $corner $spef
+}
 
 set ::clock_tree_built 1
 source $mode_sdc
