@@ -147,7 +147,7 @@ views-check-bad: $(VIEWS)/hfe.lef check-views-sdc-bad check-views-model-bad chec
 # Each mode is timed at each corner twice in sessions of their own,
 # under its SDC as sign-off reads it and under the standalone view. The
 # view's reference registers are picked for the three corners together,
-# so at one corner they sit up to about 1.5 ps farther from the mean
+# so at one corner they sit up to about 1 ps farther from the mean
 # than the ones the helper picks for that corner alone.
 VIEWS_CHECK_CORNERS    ?= slow typical fast
 VIEWS_MODES            := func shift
