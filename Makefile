@@ -7,7 +7,7 @@ THREADS ?= 8
 BUILD   ?= build
 export THREADS BUILD
 
-.PHONY: all test test-function test-early check-cells-placed ci-flow signoff model reset-x clean
+.PHONY: all test test-function test-early test-reset-x check-cells-placed check-floorplan-placed ci-flow signoff model reset-x clean
 
 all: place
 
@@ -25,22 +25,53 @@ all: place
 # Checks
 # ------------------------------------------------------------------
 
+# Parts of make test. FUNCTION_JOBS and EARLY_JOBS are the cores of the
+# two sign-off runs and THREADS those of the flow, so that the parts
+# running side by side share the machine without oversubscribing it.
+TEST_JOBS     ?= 6
+FUNCTION_JOBS ?= 4
+EARLY_JOBS    ?= $(THREADS)
+TEST_LOGS     := $(BUILD)/test
+FUNCTION      := lock,design,bench,coverage,mutants
+
+# Runs part $(1) as command $(2) with the output in the part's own log,
+# which is printed whole when the part ends. Parts that run side by
+# side under make -j therefore don't mix their lines.
+define test_part
+	@mkdir -p $(TEST_LOGS)
+	@start=$$(date +%s); \
+	if $(2) > $(TEST_LOGS)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+	echo "$(1): $$result in $$(( $$(date +%s) - start )) s, log in $(TEST_LOGS)/$(1).log" >> $(TEST_LOGS)/$(1).log; \
+	flock $(TEST_LOGS)/print.lock cat $(TEST_LOGS)/$(1).log; \
+	[ $$result = passed ]
+endef
+
 # Function checks of sign-off on the RTL and bench
 test-function:
-	signoff run signoff/hfe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(call test_part,function,signoff run signoff/hfe.toml -j $(FUNCTION_JOBS) --only $(FUNCTION) --out $(BUILD)/signoff/function)
 
 # Sign-off's early checks on the placed database, in every mode and corner
 test-early: place
-	signoff run signoff/hfe.toml --early $(BUILD)/pnr/3_4_place.odb --out $(BUILD)/signoff/early
+	$(call test_part,early,signoff run signoff/hfe.toml -j $(EARLY_JOBS) --early $(BUILD)/pnr/3_4_place.odb --out $(BUILD)/signoff/early)
 
 # The flow through placement with the project's own placement checks
-ci-flow: place check-cells-placed check-floorplan
+ci-flow: place check-cells-placed check-floorplan-placed
 
 check-cells-placed: place
-	$(MAKE) check-cells CHECK_DESIGN=$(BUILD)/pnr/3_4_place.odb
+	$(call test_part,check-cells,$(MAKE) --no-print-directory check-cells CHECK_DESIGN=$(BUILD)/pnr/3_4_place.odb)
 
-# Continuous integration: function checks, flow through placement, early sign-off
-test: test-function ci-flow test-early reset-x
+check-floorplan-placed: place
+	$(call test_part,check-floorplan,CHECK_ODB=$(PNR)/3_4_place.odb $(OPENROAD) scripts/check_floorplan.tcl)
+
+test-reset-x:
+	$(call test_part,reset-x,bash scripts/reset_x_check.sh)
+
+# Continuous integration: function checks and the reset simulation
+# beside the flow through placement, then the placement checks beside
+# the early sign-off. With --keep-going every part runs to its end
+# whatever another gives, and make fails if any of them failed.
+test:
+	@$(MAKE) --no-print-directory --keep-going -j $(TEST_JOBS) test-function test-reset-x ci-flow test-early
 
 # Every sign-off check and the project's own checks on the final layout.
 # Each check runs whatever the others give, and the target fails at the
