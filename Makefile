@@ -68,8 +68,8 @@ test-reset-x:
 
 # Continuous integration: function checks and the reset simulation
 # beside the flow through placement, then the placement checks beside
-# the early sign-off. With --keep-going every part runs to its end
-# whatever another gives, and make fails if any of them failed.
+# the early sign-off. With --keep-going a failing part stops only the
+# parts that need its result, and make fails at the end.
 test:
 	@$(MAKE) --no-print-directory --keep-going -j $(TEST_JOBS) test-function test-reset-x ci-flow test-early
 

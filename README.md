@@ -103,8 +103,8 @@ project's placement checks, sign-off's early checks on the placed
 database, and the four-state reset simulation. The function checks and
 the reset simulation run beside the flow, and the placement checks
 beside the early checks. Each part writes its log to `build/test/`,
-which is printed when the part ends. Every part runs to its end even
-when another fails, and `make test` then fails. `THREADS` sets the
+which is printed when the part ends. A failing part stops only the
+parts that need its result, and `make test` then fails. `THREADS` sets the
 flow's threads (default 8), `FUNCTION_JOBS` the cores of the function
 checks (default 4) and `EARLY_JOBS` those of the early checks (default
 `THREADS`). CI gives the function checks a quarter of the machine's
