@@ -137,5 +137,5 @@ only when the content of its inputs changes.
 | `flow/` | synthesis and OpenROAD scripts, one for each stage, and the view scripts |
 | `scripts/` | approved cell list, bump feed points and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review, models |
+| `doc/` | specification, interface, integration notes, design review, models |
 | `runs/` | run table and records |
