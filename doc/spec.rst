@@ -357,7 +357,7 @@ high.
 The run prints ``full_beat_rate_pct``, the beats accepted over the cycles
 in which a beat was offered, and ``full_beat_extra_pass_pct``, the share
 of accepted beats that took more than one pass. The figures below are
-from the bench run ``test=full_beats,seed=12`` of commit ``5264152``.
+from the bench run ``test=full_beats,seed=12`` of commit ``8663d60``.
 
 .. table:: Table 5d. Full-beat run results at 0.909 ns
 
