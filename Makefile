@@ -7,7 +7,7 @@ THREADS ?= 8
 BUILD   ?= build
 export THREADS BUILD
 
-.PHONY: all test test-function test-early test-reset-x check-cells-placed check-floorplan-placed ci-flow signoff model reset-x clean
+.PHONY: all test test-function test-early test-reset-x check-cells-placed check-floorplan-placed ci-flow signoff model reset-x equiv equiv-bad gate-enables clean
 
 all: place
 
@@ -102,6 +102,25 @@ signoff: gds
 
 reset-x:
 	bash scripts/reset_x_check.sh
+
+# RTL equivalence with the RTL of run r13, and the rule that no clock gate
+# enable waits for the header pass decision. Each has a bad case that must
+# fail: a register without its re-pass hold, a gate on advance_r3.
+EQUIV_GOLD ?= 0eca8ff865901e45901609021f29797c6ba58e63
+
+equiv:
+	bash tests/equiv/run.sh $(EQUIV_GOLD) $(BUILD)/equiv
+
+equiv-bad:
+	-bash tests/equiv/run.sh $(EQUIV_GOLD) $(BUILD)/equiv-bad tests/cases/equiv_beat_hold_missing.patch
+	grep -Eq 'are unproven|[1-9][0-9]* unproven' $(BUILD)/equiv-bad/status.txt
+
+gate-enables:
+	EQUIV_ROOT=. yosys -q -c tests/equiv/gate_enables.tcl
+	rm -rf $(BUILD)/gate-enables-bad && mkdir -p $(BUILD)/gate-enables-bad
+	cp -r rtl design.json $(BUILD)/gate-enables-bad/
+	patch -s -d $(BUILD)/gate-enables-bad -p1 < tests/cases/gate_enable_late.patch
+	EQUIV_ROOT=$(BUILD)/gate-enables-bad yosys -q -c tests/equiv/gate_enables.tcl 2>&1 | grep 'enable cone: hfe/u_header.u_cg_class$$'
 
 clean:
 	rm -rf $(BUILD)/*
