@@ -16,6 +16,10 @@ yosys rename hfe gate
 # cycles. Pairs left over go to a whole-design induction.
 equiv_make gold gate equiv
 hierarchy -top equiv
+
+# Identical logic on paired inputs is merged, so that only the cones that
+# differ are left to the SAT solver.
+opt_merge
 equiv_simple
 equiv_induct
 tee -o $::env(EQUIV_REPORT) equiv_status
