@@ -38,11 +38,7 @@ setup misses of run r12 at the slow corner. The lane offset, size and
 field are registered at R6 (table 5), the residue and header histories
 are filled from the R4 register (section 4.2), and the flow compares at
 R3 entry are made ahead of the slot mux (commits ``2b7fc90`` to
-``f19b20c``). It changes no output. A third change was called for by
-the setup misses of run r13 at the slow corner, which ended at the
-enables of the R3 clock gates. Those gates now open on the back advance,
-and their registers hold in a header pass (section 4.3, commit
-``c452075``). It changes no output.
+``f19b20c``). It changes no output.
 
 2. Byte stream and parsing model
 ================================
@@ -259,13 +255,6 @@ pass everywhere.
   one window, R6 takes another pass for the rest, L at a time. The stages
   R0 to R5 hold for one cycle each. Skipped fields (section 2.5) do not
   count toward the L records of a pass.
-
-The header pass decision settles late in the cycle, at the end of the
-length compare, so no clock gate enable may wait for it. The R3 gates of
-the slot, beat, residue and class registers open whenever the back of the
-pipeline advances, and those registers keep their value in a cycle that
-takes another header pass. The header state registers are loaded in both
-cases and choose their data by the pass decision.
 
 A window without contention is one that holds at most L fields to be
 taken and no header boundary below ``wend``. Each extra pass adds one
@@ -751,8 +740,3 @@ M5. The nine SRAM clock pins (25 fF each) are taken off the net while the
 tree is built and then driven each by a BUFx8 beside the pin from the
 nearest leaf of the register tree, since the tree builder would otherwise
 give them a separate, earlier tree.
-
-The gating check of a copy is taken at its clock pin, which is a gate
-delay and a subtree ahead of its flops. Every enable is therefore formed
-from registers and the early hold terms, and never from the header pass
-decision of the same cycle (section 4.3).

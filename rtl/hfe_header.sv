@@ -477,21 +477,17 @@ module hfe_header
   logic class_gclk;
   logic pass_gclk;
 
-  // The class gate opens on advance_back and the constants hold in a
-  // re-pass, so that the gate's enable does not wait for the length compare.
-  hfe_clock_gate u_cg_class (.clk(clk), .en(advance_back), .scan_en(scan_en), .gclk(class_gclk));
+  hfe_clock_gate u_cg_class (.clk(clk), .en(advance_r3), .scan_en(scan_en), .gclk(class_gclk));
 
   always_ff @(posedge class_gclk) begin
-    if (!r3_repass) begin
-      type_off <= entry[5:0];
-      type_en  <= entry[6];
-      len_be   <= entry[7];
-      len_off  <= entry[13:8];
-      len_size <= entry[15:14];
-      len_adj  <= entry[23:16];
-      len_end  <= class_end[class_entering];
-      step_min <= class_step[class_entering];
-    end
+    type_off <= entry[5:0];
+    type_en  <= entry[6];
+    len_be   <= entry[7];
+    len_off  <= entry[13:8];
+    len_size <= entry[15:14];
+    len_adj  <= entry[23:16];
+    len_end  <= class_end[class_entering];
+    step_min <= class_step[class_entering];
   end
 
   // Every advance either loads a new slot or starts the next header pass,

@@ -10,9 +10,7 @@ module hfe_merge
   input  logic              scan_en,
 
   input  logic              advance_front,
-  input  logic              advance_back,
   input  logic              advance_r3,
-  input  logic              r3_repass,
   input  logic              cmd_live,
   input  logic              cmd_tag,
 
@@ -139,8 +137,8 @@ module hfe_merge
   logic [4:0]   r3_res_count;
   logic         ctx_slot;
   logic         r3_ctx;
-  logic         beat_en;
-  logic         ctx_en;
+  logic         load_beat;
+  logic         load_ctx;
   logic         beat_gclk;
   logic         ctx_gclk;
   logic         hist_shift;
@@ -148,12 +146,8 @@ module hfe_merge
   assign ctx_slot   = in_valid & (~in_cmd | (in_op == OP_CTX_INIT));
   assign r3_ctx     = r3_valid & (~r3_cmd | (r3_op == OP_CTX_INIT));
   assign hist_shift = advance_r3 & r3_ctx;
-
-  // The R3 gates open on advance_back, and the registers behind them hold
-  // in a re-pass. The re-pass decision settles too late for a gating check,
-  // which is taken at the gate's early clock pin.
-  assign beat_en = advance_back & in_valid & ~in_cmd;
-  assign ctx_en  = advance_back & ctx_slot;
+  assign load_beat  = advance_r3 & in_valid & ~in_cmd;
+  assign load_ctx   = advance_r3 & ctx_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,25 +162,22 @@ module hfe_merge
 
   logic ctl_gclk;
 
-  hfe_clock_gate u_cg_ctl (.clk(clk), .en(advance_back), .scan_en(scan_en), .gclk(ctl_gclk));
+  hfe_clock_gate u_cg_ctl (.clk(clk), .en(advance_r3), .scan_en(scan_en), .gclk(ctl_gclk));
 
   always_ff @(posedge ctl_gclk) begin
-    if (!r3_repass) begin
-      r3_cmd       <= in_cmd;
-      r3_op        <= in_op;
-      r3_tag       <= in_tag;
-      r3_flow      <= in_flow;
-      r3_count     <= in_cmd ? 7'd0 : in_count;
-      r3_field_idx <= in_state[ST_FIDX +: 5];
-    end
+    r3_cmd       <= in_cmd;
+    r3_op        <= in_op;
+    r3_tag       <= in_tag;
+    r3_flow      <= in_flow;
+    r3_count     <= in_cmd ? 7'd0 : in_count;
+    r3_field_idx <= in_state[ST_FIDX +: 5];
   end
 
-  hfe_clock_gate u_cg_beat (.clk(clk), .en(beat_en), .scan_en(scan_en), .gclk(beat_gclk));
-  hfe_clock_gate u_cg_ctx  (.clk(clk), .en(ctx_en),  .scan_en(scan_en), .gclk(ctx_gclk));
+  hfe_clock_gate u_cg_beat (.clk(clk), .en(load_beat), .scan_en(scan_en), .gclk(beat_gclk));
+  hfe_clock_gate u_cg_ctx  (.clk(clk), .en(load_ctx),  .scan_en(scan_en), .gclk(ctx_gclk));
 
   always_ff @(posedge beat_gclk) begin
-    if (!r3_repass)
-      r3_beat <= in_beat;
+    r3_beat <= in_beat;
   end
 
   // ---------------------------------------------------------------------------
@@ -288,24 +279,22 @@ module hfe_merge
   end
 
   always_ff @(posedge ctx_gclk) begin
-    if (!r3_repass) begin
-      r3_class <= class_entering;
-      if (sel_forward) begin
-        r3_residue   <= residue_next;
-        r3_res_count <= res_count_next;
-      end else begin
-        r3_residue   <= in_residue;
-        r3_res_count <= in_state[ST_RCNT +: 5];
-        for (int k = 0; k < HIST; k++) begin
-          if (sel_history[k]) begin
-            r3_residue   <= hist_residue[k];
-            r3_res_count <= hist_res_count[k];
-          end
+    r3_class <= class_entering;
+    if (sel_forward) begin
+      r3_residue   <= residue_next;
+      r3_res_count <= res_count_next;
+    end else begin
+      r3_residue   <= in_residue;
+      r3_res_count <= in_state[ST_RCNT +: 5];
+      for (int k = 0; k < HIST; k++) begin
+        if (sel_history[k]) begin
+          r3_residue   <= hist_residue[k];
+          r3_res_count <= hist_res_count[k];
         end
-        if (sel_recent) begin
-          r3_residue   <= r4_residue;
-          r3_res_count <= r4_state[ST_RCNT +: 5];
-        end
+      end
+      if (sel_recent) begin
+        r3_residue   <= r4_residue;
+        r3_res_count <= r4_state[ST_RCNT +: 5];
       end
     end
   end
