@@ -10,6 +10,7 @@ file mkdir $reports
 
 set ::hfe_corners {slow fast}
 source flow/platform.tcl
+source flow/cell_count.tcl
 hfe_read_libs
 read_db $out_dir/3_4_place.odb
 hfe_design_settings
@@ -24,132 +25,16 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
 # The tree builder would give the nine SRAMs a macro tree of their own,
 # which arrives well before the register tree. Their clock pins are taken
-# off the net here and hung on the nearest register leaf after the tree
-# is built, so that they see the latency of the flops that they talk to.
-set macro_clocks {}
-set gate_clock [dict create]
+# off the net here and each is hung on a branch of the register tree
+# chosen for its arrival once the tree is built.
+set macro_pins {}
 foreach inst [$block getInsts] {
-    if {[string match ICGx* [[$inst getMaster] getName]]} {
-        dict set gate_clock [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend macro_pins $pin
+        $pin disconnect
     }
 }
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    set flops {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend flops [$iterm getInst]
-        }
-    }
-    foreach gate [dict keys $gate_clock] {
-        if {[dict get $gate_clock $gate] eq [$net getName]} {
-            lappend flops [$block findInst $gate]
-        }
-    }
-    lappend macro_clocks [list $inst $flops]
-    $pin disconnect
-}
-
-# ==================================================================
-# Clock gates at the leaves
-# ==================================================================
-
-# Each clock gate of the RTL drives up to 790 flops. Left at the top of
-# its own subtree, its clock pin would arrive the whole subtree's delay
-# before the flops that launch its enable, and the gating check would
-# lose that much. Each gate is cloned here so that one copy drives a
-# cluster of at most 96 flops within 80 um (width plus height) beside
-# it, whose subtree is one or two buffers deep. Smaller clusters gain
-# little more on the clock and spread the enable over more copies:
-# clusters of 20 put eight buffers on the R3 input slot's enable.
-# Clusters come from halving the sink set along its longer side.
-set gate_cluster 96
-set gate_span    [ord::microns_to_dbu 80.0]
-set gate_master  [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-
-proc sink_center {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc split_sinks {entries} {
-    global gate_cluster gate_span
-    set xs {}
-    set ys {}
-    foreach entry $entries {
-        lappend xs [lindex $entry 0]
-        lappend ys [lindex $entry 1]
-    }
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $entries] <= $gate_cluster && $dx + $dy <= $gate_span} {
-        return [list $entries]
-    }
-    if {[llength $entries] == 1} {
-        return [list $entries]
-    }
-    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $entries]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] \
-                   [split_sinks [lrange $sorted $half end]]]
-}
-
-set clones 0
-foreach gate [$block getInsts] {
-    if {![string match ICGx* [[$gate getMaster] getName]]} {
-        continue
-    }
-    set gclk [[$gate findITerm GCLK] getNet]
-    set entries {}
-    foreach iterm [$gclk getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend entries [list {*}[sink_center $iterm] $iterm]
-        }
-    }
-    set clusters [split_sinks $entries]
-    $gate swapMaster $gate_master
-    set index 0
-    foreach cluster $clusters {
-        if {$index == 0} {
-            set copy $gate
-            set net  $gclk
-        } else {
-            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
-            set net  [odb::dbNet_create $block "[$gclk getName]_$index"]
-            foreach pin {CLK ENA SE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            [$copy findITerm GCLK] connect $net
-            foreach entry $macro_clocks {
-                if {[lsearch -exact [lindex $entry 1] $gate] >= 0} {
-                    lappend extra_sinks([lindex $entry 0]) $copy
-                }
-            }
-            incr clones
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach entry $cluster {
-            lassign $entry x y iterm
-            incr sum_x $x
-            incr sum_y $y
-            if {$index > 0} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        set count [llength $cluster]
-        $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $copy setPlacementStatus PLACED
-        incr index
-    }
-}
-puts "Clock gates: $clones copies added, clusters of at most $gate_cluster flops"
-detailed_placement
 
 # ==================================================================
 # Clock trees
@@ -157,7 +42,8 @@ detailed_placement
 
 # LVT buffers only. Clock wires are estimated with the M5 values set by
 # hfe_set_rc. Leaf clusters are kept small so that the clock-pin slew
-# stays under 60 ps at the typical corner.
+# stays under 60 ps at the typical corner. The clock gate copies were
+# made at scan stitching.
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -166,56 +52,131 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets
 
-# Each SRAM joins the leaf net, among those of the flops and clock gates
-# that shared its clock net, whose driver is nearest to the SRAM's clock
-# pin. Its clock pin (25 fF, as much as 40 flops) gets a buffer of its
-# own beside the pin, which makes up the clock gate delay that the
-# flops see after a gate's leaf.
-set macro_buffers {}
-foreach entry $macro_clocks {
-    lassign $entry inst flops
-    if {[info exists extra_sinks($inst)]} {
-        lappend flops {*}$extra_sinks($inst)
+# Each SRAM clock pin gets a BUFx8 of its own beside the pin, driven from
+# the ungated branch of the clk tree within 80 um whose arrival plus the
+# buffer's delay comes nearest to the macro's target: the median flop
+# arrival plus the offset of specification section 10.5. The residue macros
+# are clocked late for their write data, the template macro early for
+# its read data, and the state macros with the flops.
+set ::clock_tree_built 1
+read_sdc constraints/hfe_func.sdc
+estimate_parasitics -placement
+
+set flop_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e6} {
+        lappend flop_arrivals $arrival
     }
-    set pin [$inst findITerm clk]
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set flop_median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+puts [format "Clock: median flop arrival %.1f ps over %d flops" $flop_median [llength $flop_arrivals]]
+
+set macro_offset {
+    u_ctx_ctrl.g_bank*u_residue.u_macro  50.0
+    u_ctx_ctrl.g_bank*u_state.u_macro     0.0
+    u_tmpl_ctrl.u_tmpl.u_macro          -10.0
+}
+set macro_buffer_delay 30.0
+set macro_reach [ord::microns_to_dbu 80.0]
+
+set branches {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set name [[$driver getInst] getName]
+    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} {
+        continue
+    }
+    if {[string match *ring_clk* [$net getName]] || [string match *gclk* [$net getName]]} {
+        continue
+    }
+    set box [[$driver getInst] getBBox]
+    set arrival [get_property [get_pins "$name/Y"] arrival_max_rise]
+    lappend branches [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+}
+
+proc pick_branch {pin target delay} {
+    global branches macro_reach
     set box   [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best_net  NULL
-    set best_dist 1e30
-    foreach flop $flops {
-        set net [[$flop findITerm CLK] getNet]
-        if {$net eq "NULL"} {
+    set best_miss 1e30
+    foreach branch $branches {
+        lassign $branch net x y arrival
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $macro_reach} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set box [[$iterm getInst] getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$dist < $best_dist} {
-                    set best_dist $dist
-                    set best_net  $net
-                }
-            }
+        set miss [expr {abs($arrival + $delay - $target)}]
+        if {$miss < $best_miss} {
+            set best_miss $miss
+            set best_net  $net
         }
     }
     if {$best_net eq "NULL"} {
-        error "no register leaf for the clock pin of [$inst getName]"
+        error "no clk branch within reach of [[$pin getInst] getName]"
     }
+    return $best_net
+}
+
+proc branch_arrival {net} {
+    set driver [$net getFirstOutput]
+    return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+set macro_buffers {}
+foreach pin $macro_pins {
+    set inst [$pin getInst]
+    set target ""
+    foreach {pattern offset} $macro_offset {
+        if {[string match $pattern [$inst getName]]} {
+            set target [expr {$flop_median + $offset}]
+        }
+    }
+    if {$target eq ""} {
+        error "no clock arrival target for [$inst getName]"
+    }
+    set net_in [pick_branch $pin $target $macro_buffer_delay]
+    set box    [$pin getBBox]
     set index  [llength $macro_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "clkbuf_macro_$index"]
     set net    [odb::dbNet_create $block "clknet_macro_$index"]
-    [$buffer findITerm A] connect $best_net
+    [$buffer findITerm A] connect $net_in
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $net setSigType CLOCK
-    $buffer setLocation [expr {$pin_x - 2000}] $pin_y
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2 - 2000}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers $buffer
-    puts [format "Macro clock: %s on %s through %s, %.1f um from its driver" \
-        [$inst getName] [$best_net getName] [$buffer getName] [um $best_dist]]
+    lappend macro_buffers [list $buffer $inst $target]
+}
+detailed_placement
+
+# The buffer and its wire take more than the first estimate where the
+# branch runs far from the pin, so each macro is placed once more on the
+# branch that its own measured delay calls for.
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry buffer inst target
+    set pin   [$inst findITerm clk]
+    set input [$buffer findITerm A]
+    set delay [expr {[get_property [get_pins "[$inst getName]/clk"] arrival_max_rise] - [branch_arrival [$input getNet]]}]
+    set net_in [pick_branch $pin $target $delay]
+    if {$net_in ne [$input getNet]} {
+        $input disconnect
+        $input connect $net_in
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry buffer inst target
+    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    puts [format "Macro clock: %s through %s, arrival %.1f ps against %.1f" \
+        [$inst getName] [$buffer getName] $arrival $target]
 }
 
 write_db $out_dir/4_1_tree.odb
@@ -240,11 +201,12 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 
-# Setup repair with propagated clocks, on the worst tenth of the failing
-# endpoints. The clock gate enables come late against their gates' early
-# clock pins, and sizing and buffering there took the worst slack of
-# run r12's tree from -333 to -179 ps in 250 iterations (22 minutes on
-# four threads). The iteration cap bounds the stage's time.
+# Setup repair with propagated clocks on the worst tenth of the failing
+# endpoints. A repair over every failing endpoint ran past 940
+# iterations in 95 minutes at this stage without converging (trial
+# s5int of run r14), so the tree and global-route stages keep the
+# iteration cap, and the ECO stage (make eco) repairs every endpoint on
+# extracted wires.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300 -verbose
 detailed_placement
@@ -263,6 +225,7 @@ global_connect
 check_placement -verbose -report_file_name $reports/cts_check.txt
 
 write_db $out_dir/4_cts.odb
+hfe_count_cells cts $reports/cts_cells.txt
 
 # ==================================================================
 # Reports

@@ -10,6 +10,7 @@ file mkdir $reports
 
 set ::hfe_corners {slow fast}
 source flow/platform.tcl
+source flow/cell_count.tcl
 hfe_read_libs
 read_db $out_dir/4_cts.odb
 hfe_design_settings
@@ -45,12 +46,14 @@ global_route -congestion_iterations 100 \
 # the clock tree. Routed nets came out slower than their global routes:
 # in run r12 six pins on SRAM read muxes reached 424 ps against the
 # 320 ps limit, so the repair keeps a fifth of the slew limit back.
-# Hold is repaired again on the routed estimates.
+# Setup is repaired on the routed estimates, on the worst tenth of the
+# failing endpoints as after the tree, and hold after it.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 # The repair buffers can leave a cell that the default search window
 # cannot legalize (DPL-0036, seen on a denser trial database). The
@@ -65,6 +68,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 global_connect
 check_placement -verbose -report_file_name $reports/grt_check.txt
 write_db $out_dir/5_1_grt.odb
+hfe_count_cells global_route $reports/global_route_cells.txt
 
 # ==================================================================
 # Reports

@@ -15,7 +15,7 @@ export BUILD THREADS
 PNR      := $(BUILD)/pnr
 OPENROAD := openroad -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: floorplan pdn scan-swap global-place scan-stitch place cts global-route route final gds check-floorplan check-floorplan-bad
+.PHONY: floorplan pdn scan-swap global-place scan-stitch place cts global-route route eco final gds check-floorplan check-floorplan-bad check-clock-tree check-clock-tree-bad
 
 # Runs stage $(1) with script $(2) unless its stamp holds the hash of files $(3).
 define pnr_stage
@@ -62,10 +62,10 @@ place: scan-stitch
 	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/place_shapes.txt $(PNR)/reports/place.png
 
 cts: place
-	$(call pnr_stage,4_cts,flow/cts.tcl,flow/cts.tcl flow/platform.tcl constraints/hfe_func.sdc $(PNR)/3_4_place.stamp)
+	$(call pnr_stage,4_cts,flow/cts.tcl,flow/cts.tcl flow/platform.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/3_4_place.stamp)
 
 global-route: cts
-	$(call pnr_stage,5_1_grt,flow/global_route.tcl,flow/global_route.tcl flow/platform.tcl constraints/hfe_func.sdc $(PNR)/4_cts.stamp)
+	$(call pnr_stage,5_1_grt,flow/global_route.tcl,flow/global_route.tcl flow/platform.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/4_cts.stamp)
 
 # The iteration cap and the router's own thread count are written to a
 # file of the stage's inputs, so a new setting routes again.
@@ -79,6 +79,13 @@ route: global-route
 
 final: route
 	$(call pnr_stage,6_final,flow/final.tcl,flow/final.tcl flow/platform.tcl $(PNR)/5_2_route.stamp)
+
+# Setup and hold repaired once more on the extracted wires of the routed
+# database, and the changed nets routed again. The stage is not in the
+# chain to the final database: its detailed routing from a fresh session
+# has not yet been seen to finish clean (trial E of run r14).
+eco: route
+	$(call pnr_stage,5_3_eco,flow/eco.tcl,flow/eco.tcl flow/platform.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/5_2_route.stamp $(PNR)/route_settings.txt)
 	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/final_shapes.txt $(PNR)/reports/final.png
 
 # ==================================================================
@@ -117,6 +124,36 @@ gds: final
 # ==================================================================
 # Checks
 # ==================================================================
+
+# Clock insertion delay, skew, gate lead and SRAM clock arrivals on the
+# final database at each corner, with the parasitics that sign-off
+# extracted for that corner.
+CLOCK_CORNERS := SS TT FF
+CLOCK_SPEF    ?= $(BUILD)/signoff/full/parasitics
+
+check-clock-tree:
+	@failed=""; \
+	for corner in $(CLOCK_CORNERS); do \
+	    CHECK_ODB=$(PNR)/6_final.odb CHECK_SPEF=$(CLOCK_SPEF)/$$corner.spef CHECK_CORNER=$$corner \
+	    CHECK_REPORT=$(PNR)/reports/clock_tree_$$corner.txt \
+	    $(OPENROAD) scripts/check_clock_tree.tcl > $(PNR)/logs/check_clock_tree_$$corner.log 2>&1 \
+	        || failed="$$failed $$corner"; \
+	    grep -E "^(PASS|FAIL) |^clk flops" $(PNR)/logs/check_clock_tree_$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-clock-tree: failed at$$failed"; exit 1; fi
+
+# The check must reject a copy with one flop's clock behind four buffers.
+check-clock-tree-bad:
+	@mkdir -p $(PNR)/check_bad
+	CHECK_ODB=$(PNR)/6_final.odb BAD_ODB=$(PNR)/check_bad/late_clock.odb \
+	    $(OPENROAD) tests/cases/check_clock_tree_bad.tcl > $(PNR)/logs/check_clock_tree_bad_make.log 2>&1
+	@if CHECK_ODB=$(PNR)/check_bad/late_clock.odb CHECK_SPEF=$(CLOCK_SPEF)/SS.spef CHECK_CORNER=SS \
+	    CHECK_REPORT=$(PNR)/check_bad/late_clock_SS.txt \
+	    $(OPENROAD) scripts/check_clock_tree.tcl > $(PNR)/logs/check_clock_tree_bad.log 2>&1; then \
+	    echo "check_clock_tree passed a flop clocked behind four buffers"; \
+	    exit 1; \
+	fi; \
+	grep -E "^FAIL skew" $(PNR)/logs/check_clock_tree_bad.log
 
 check-floorplan: place
 	CHECK_ODB=$(PNR)/3_4_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -22,6 +22,100 @@ set chain_count 8
 set ring_chain  7
 
 # ==================================================================
+# Clock gate copies
+# ==================================================================
+
+# Each clock gate of the RTL drives up to 790 flops. Left at the top of
+# its own subtree, its clock pin would arrive the whole subtree's delay
+# before the flops, and the gating check would lose that much. Each gate
+# is cloned so that one copy drives a cluster of at most 96 flops within
+# 80 um (width plus height) beside it, through a subtree one or two
+# buffers deep. Clusters of 16 without buffers below the copy spread the
+# late R3 enables over four times as many copies (trials C and s5int of
+# run r14). The copies are made before stitching so that each chain
+# takes a cluster's flops in one run. Clusters come from halving the
+# sink set along its longer side.
+set gate_cluster 96
+set gate_span    [ord::microns_to_dbu 80.0]
+set gate_master  [$db findMaster ICGx4_ASAP7_75t_L]
+
+proc sink_center {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_sinks {entries} {
+    global gate_cluster gate_span
+    set xs {}
+    set ys {}
+    foreach entry $entries {
+        lappend xs [lindex $entry 0]
+        lappend ys [lindex $entry 1]
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $entries] <= $gate_cluster && $dx + $dy <= $gate_span} {
+        return [list $entries]
+    }
+    if {[llength $entries] == 1} {
+        return [list $entries]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [split_sinks [lrange $sorted $half end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICGx* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clones 0
+foreach gate $gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    set entries {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend entries [list {*}[sink_center $iterm] $iterm]
+        }
+    }
+    $gate swapMaster $gate_master
+    set index 0
+    foreach cluster [split_sinks $entries] {
+        if {$index == 0} {
+            set copy $gate
+            set net  $gclk
+        } else {
+            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+            set net  [odb::dbNet_create $block "[$gclk getName]_$index"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            incr clones
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach entry $cluster {
+            lassign $entry x y iterm
+            incr sum_x $x
+            incr sum_y $y
+            if {$index > 0} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set count [llength $cluster]
+        $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "Clock gates: [llength $gates] gates, $clones copies added, clusters of at most $gate_cluster flops"
+
+# ==================================================================
 # Scan flops by clock
 # ==================================================================
 
@@ -75,6 +169,34 @@ proc center {inst} {
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# A flop behind a gate copy is ordered by its cluster's centre, so that
+# the chain takes the cluster's flops in one run and a scan hop crosses
+# between clock leaves only where the chain leaves a cluster. Within a
+# cluster the flops follow their own x.
+proc cluster_center {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICGx* [[[$driver getInst] getMaster] getName]]} {
+        return [center $inst]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [center [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc order_entry {inst} {
+    return [list {*}[cluster_center $inst] $inst [lindex [center $inst] 0]]
+}
+
 # The clk flops are cut into eight vertical strips of equal count. Chain
 # 7's shorter strip is the one under the ring flops.
 set ring_x 0.0
@@ -85,9 +207,9 @@ set ring_x [expr {$ring_x / max(1, [llength $ring_flops])}]
 
 set by_x {}
 foreach inst $core_flops {
-    lappend by_x [list {*}[center $inst] $inst]
+    lappend by_x [order_entry $inst]
 }
-set by_x [lsort -real -index 0 $by_x]
+set by_x [lsort -real -index 0 [lsort -real -index 3 $by_x]]
 
 set left_of_ring 0
 foreach entry $by_x {
@@ -161,8 +283,9 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
 
 set ring_entries {}
 foreach inst $ring_flops {
-    lappend ring_entries [list {*}[center $inst] $inst]
+    lappend ring_entries [order_entry $inst]
 }
+set ring_entries [lsort -real -index 3 $ring_entries]
 set ring_order {}
 foreach entry [snake [lsort -real -index 0 $ring_entries] 1] {
     lappend ring_order [lindex $entry 2]
