@@ -82,11 +82,15 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The views and their checks are independent timer sessions, run
+# VIEWS_JOBS at a time.
+VIEWS_JOBS ?= 6
+
 signoff: gds
 	@failed=""; \
-	for check in views views-check views-check-bad reset-x; do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	$(MAKE) --no-print-directory --keep-going -j $(VIEWS_JOBS) views views-check views-check-bad \
+	    || failed="$$failed views"; \
+	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory check-cells CHECK_DESIGN=$(FINAL_ODB) || failed="$$failed check-cells"; \
 	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
 	bash tests/cases/check_floorplan_patch_bad.sh $(FINAL_ODB) $(BUILD)/pnr/check_bad/patch $(THREADS) \
@@ -94,6 +98,9 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(BUILD)/pnr/6_final.v \
 	    || failed="$$failed scan-shift-sim"; \
 	signoff run signoff/hfe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	for check in check-clock-tree check-clock-tree-bad; do \
+	    $(MAKE) --no-print-directory $$check CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then \
 	    echo "make signoff: failed:$$failed"; \
 	    exit 1; \

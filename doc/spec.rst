@@ -727,16 +727,62 @@ is placed on it, and the LEF abstract leaves those tracks free.
 10.5 Clock tree
 ---------------
 
+The ``clk`` tree reaches 11,550 flops, the clock gates and the nine SRAM
+clock pins over the 188 x 207 um core from the ``clk`` pin. An H-tree of
+BUFx12 cells on M5 and above needs five to six levels over that area,
+with a BUFx8 at each leaf cluster of at most 16 flops within 40 um. At
+35 to 45 ps a level at SS, plus about 55 ps from the port, the insertion
+delay comes to about 400 ps. The timing derates of 0.95 and 1.05 cost a
+path whose launch and capture clocks part at the root about a tenth of
+the insertion delay, so the tree is held near that figure and its skew is
+held to 60 ps, which keeps the clock's share of the cycle near 100 ps.
+The targets at TT and FF follow from the ratio of cell delays measured
+on the tree of run r13 (0.76 and 0.63 of SS).
+
+.. table:: Table 14. Clock tree targets
+
+   ==================================  =========  =========  =========
+   Figure                              SS         TT         FF
+   ==================================  =========  =========  =========
+   insertion delay (median clk flop)   420 ps     320 ps     265 ps
+   skew (latest less earliest flop)    60 ps      45 ps      38 ps
+   gate lead (gate copy to its flops)  60 ps      45 ps      38 ps
+   SRAM clock arrival tolerance        25 ps      20 ps      16 ps
+   ==================================  =========  =========  =========
+
 Each RTL clock gate drives up to 790 flops. Left at the top of its own
 subtree, its clock pin would arrive a whole subtree's delay before the
-flops that launch its enable. The flow therefore clones every clock gate
-before the tree is built, so that each copy (an ICGx4 cell) drives one
-cluster of at most 96 flops within 80 um (width plus height) through a
-subtree one or two buffers deep. Smaller clusters were tried and gain
-little more on the clock, while the enable then fans out to more copies
-across the die. The tree is built from the ``clk`` and ``ring_clk`` ports
-with LVT buffers (BUFx4, BUFx8 and BUFx12), the clock wire estimated from
-M5. The nine SRAM clock pins (25 fF each) are taken off the net while the
-tree is built and then driven each by a BUFx8 beside the pin from the
-nearest leaf of the register tree, since the tree builder would otherwise
-give them a separate, earlier tree.
+flops that launch its enable. Every clock gate is therefore cloned before
+the scan chains are stitched, so that each copy (an ICGx4 cell) drives
+one cluster of at most 96 flops within 80 um (width plus height) through
+a subtree one or two buffers deep, and each chain takes a cluster's flops
+in one run. Clusters of 16 flops driven with no buffer below the copy
+balance the flops better but spread the enables over four times as many
+copies (run r14). The tree is built from the ``clk`` and ``ring_clk``
+ports with LVT buffers (BUFx4, BUFx8 and BUFx12), the clock wire
+estimated from M5.
+
+The nine SRAM clock pins (25 fF each) are taken off the net while the
+tree is built, since the tree builder would otherwise give them a
+separate, earlier tree. Each is then driven by a BUFx8 beside the pin
+from the ungated branch of the ``clk`` tree within 80 um whose arrival,
+with the buffer and its wire, comes nearest to the macro's target in
+table 15. The read path starts 240 ps after the macro's clock (218 ps
+typical clock to output with the 10% macro derate), and the write path
+ends at the macro's setup. The offsets move slack from the side that run
+r13 had to spare to the side that was short.
+
+.. table:: Table 15. SRAM clock arrival, offset from the median flop arrival
+
+   =================  ========  ===================================================
+   Macros             Offset    Reason (run r13 at SS)
+   =================  ========  ===================================================
+   residue, 4         +50 ps    write data short (-0.7 to +101 ps), reads 138 to
+                                201 ps to spare
+   state, 4           0         both sides 200 ps or more to spare
+   template           -10 ps    address -36.7 ps, read +6.4 ps at -32 ps; -10 ps
+                                balances the two
+   =================  ========  ===================================================
+
+``scripts/check_clock_tree.tcl`` measures each figure of tables 14 and 15
+on the final database at SS, TT and FF (``make check-clock-tree``).
