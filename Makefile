@@ -83,12 +83,12 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_ARGS ?=
 
 # The views and their checks are independent timer sessions, run
-# VIEWS_JOBS at a time.
+# VIEWS_JOBS at a time with two threads each.
 VIEWS_JOBS ?= 6
 
 signoff: gds
 	@failed=""; \
-	$(MAKE) --no-print-directory --keep-going -j $(VIEWS_JOBS) views views-check views-check-bad \
+	$(MAKE) --no-print-directory --keep-going -j $(VIEWS_JOBS) VIEWS_THREADS=2 views views-check views-check-bad \
 	    || failed="$$failed views"; \
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory check-cells CHECK_DESIGN=$(FINAL_ODB) || failed="$$failed check-cells"; \

@@ -117,3 +117,60 @@ run is in the README.
      - a held R2 took the captured data of the beat behind it
      - separate R1 capture and R2 copy registers (specification 5.2)
      - ``gaps`` (flows 0 and 4 behind a window that needs more passes)
+
+2. Review of run r13
+====================
+
+Run r13's record, scripts and layout picture were reviewed after the run
+for the closure work and for the hand-off. The findings are numbered
+R13-1 to R13-6 for closure and H-1 and H-2 for the hand-off. The covering
+trials are those of run r14 unless the column says otherwise.
+
+.. list-table:: Table 3. Review of run r13
+   :header-rows: 1
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R13-1
+     - serious
+     - the enables of the R3 clock gates (merge ``u_cg_ctl``, ``u_cg_beat``, ``u_cg_ctx``, header ``u_cg_class``) wait for the header's re-pass decision of the same cycle and miss setup at the gate's early clock pin (-134.5 ps at SS)
+     - open. The third RTL change (gates on ``advance_back``, hold muxes on ``r3_repass``) was proven equivalent and then withdrawn: 715 hold muxes made the R3 window registers the worst class. The re-pass decision must move a stage earlier
+     - ``make equiv`` (12,980 register pairs proven against run r13's RTL), its faulty copy, ``make gate-enables`` (fails on the current RTL, listing the four gates), trials s5rtl and s5int; an independent review of the change from the specification and the change alone (no functional finding, timing gain unproven; lock-step RTL compare of four bench tests with no mismatch)
+   * - R13-2
+     - serious
+     - 347 ps of insertion delay and 89 ps of skew at SS, paid through the timing derates on every path
+     - targets with their derivation (specification 10.5, table 14) and ``make check-clock-tree`` at SS, TT and FF; trials of gate clusters, tree scope and insertion-delay balancing
+     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps: fails) and on its faulty copy (fails); trials A to D
+   * - R13-3
+     - serious
+     - gate copies made after stitching put neighbours in a chain on leaves up to 63 ps apart; the hold repair reported 313 buffers while the database gained 8,941
+     - gate copies made before stitching, each chain taking a cluster's flops in one run; cells counted by origin from the database at each stage (``flow/cell_count.tcl``)
+     - trial s5b; r13's databases counted by stage
+   * - R13-4
+     - moderate
+     - five SRAM clock pins hung on delay-buffer nets ahead of the leaves (state macros 47 to 98 ps late at SS)
+     - each macro's arrival chosen from its read and write paths (specification table 15) and met on the ungated branch that gives it, chosen twice
+     - trial s5b; ``scripts/check_clock_tree.tcl``
+   * - R13-5
+     - moderate
+     - setup repaired only on the worst tenth after the tree and never after global routing or on the routed database
+     - setup repair after global routing; ECO stage ``flow/eco.tcl`` (extracted wires, repair of every failing endpoint, ECO routing, ``make eco``), kept out of the chain to the final database until its routing finishes clean
+     - trial E on r13's routed database; trial s5int (repair of every endpoint after the tree did not converge in 95 minutes)
+   * - R13-6
+     - minor
+     - the port registers were within 44.5 ps of the mean clock arrival at SS against 45.45 ps
+     - the figure is given in each run record that extracts a new tree
+     - r13 record; no tree of r14 was extracted
+   * - H-1
+     - moderate
+     - the mode SDC views source an installed file of the sign-off tool
+     - ``flow/views_sdc.tcl`` writes each mode's SDC with the port budgets on reference pins, and ``check-views-sdc`` times it against the mode SDC in a fresh session
+     - r13's database: six modes and corners within 1.0 ps of the mode SDC; the copy with one budget moved fails
+   * - H-2
+     - moderate
+     - the sustained workload has no more than three field ends in a window, unlike the classifier's full beats
+     - bench run ``full_beats`` with a stated NVMe/TCP and RoCEv2 mix (specification 4.5), figure ``full_beat_rate_pct``, not a goal
+     - ``full_beats`` (91.74% of offered cycles, 4.15% of beats with extra passes); its faulty pass count fails

@@ -731,7 +731,7 @@ The ``clk`` tree reaches 11,550 flops, the clock gates and the nine SRAM
 clock pins over the 188 x 207 um core from the ``clk`` pin. An H-tree of
 BUFx12 cells on M5 and above needs five to six levels over that area,
 with a BUFx8 at each leaf cluster of at most 16 flops within 40 um. At
-35 to 45 ps a level at SS, plus about 55 ps from the port, the insertion
+35 to 45 ps a level at SS, plus 50 to 75 ps from the port, the insertion
 delay comes to about 400 ps. The timing derates of 0.95 and 1.05 cost a
 path whose launch and capture clocks part at the root about a tenth of
 the insertion delay, so the tree is held near that figure and its skew is

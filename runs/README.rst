@@ -34,6 +34,7 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r11    global route     3          -372.4      -164.0       -82.5     0         23,686  63,638 / 9,900  ``r11_first_full_pass.rst``
    r12    sign-off         3          -336.4      -109.9       -72.1     0         1,386   63,647 / 9,903  ``r12_first_signoff_run.rst``
    r13    sign-off         3          -134.5      -23.3        +3.5      0         0       74,771 / 10,758 ``r13_closure_pass.rst``
+   r14    global route     3          -130.4      -29.4        +8.6      0         --      69,213 / --     ``r14_tree_and_repair_trials.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ==============  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -53,4 +54,16 @@ r13 is the second complete ``make signoff`` run, on the second RTL change
 after the freeze with port buffers and setup and hold repair after the
 tree. Its figures are sign-off's (hold at FF, the worst corner), its DRC
 count is the router's and the deck's (both none). ``final.png`` is r13's
-final database, and ``signoff.csv`` holds r13's figures.
+final database, and ``signoff.csv`` holds r13's figures with two more,
+``bench_full_beat_rate_pct`` and ``bench_full_beat_extra_pass_pct``,
+written by a bench-only sign-off run with ``--record`` when the full-beat
+run was added.
+
+r14 is a set of trials judged after the clock tree or on r13's routed
+database: gate clusters and tree scope (trials A to D on r13's
+placement), the third RTL change with r13's flow and with trial C's tree
+(s5rtl, s5int), the flow changes now in main (s5b), and the ECO stage on
+r13's routed database (E). Its row gives trial s5b's timing after the
+tree stage (setup at SS and hold with placement parasitics, after the
+stage's repairs) and the overflow of its global routing. No trial was
+routed in detail, so r13 remains the latest sign-off run.

@@ -33,6 +33,34 @@ violation after five iterations (`make signoff THREADS=12 DRT_THREADS=14
 DRT_END_ITER=9`). The record is `runs/r13_closure_pass.rst`, and
 `runs/signoff.csv` holds its figures.
 
+Since r13, main has changed the flow and added checks that no complete
+run has used yet, so r13's figures below are those of commit `ec2d7db`,
+not of main. The trials of run r14 (`runs/r14_tree_and_repair_trials.rst`)
+judged the changes after the clock tree or on r13's routed database:
+
+- gate copies made before scan stitching, each chain taking a cluster's
+  flops in one run, and each SRAM clock pin hung on the ungated branch
+  that meets its arrival target (specification section 10.5);
+- setup repair after global routing, and an ECO stage that repairs every
+  failing endpoint on the extracted wires of the routed database and
+  routes the changed nets (`make eco`). On r13's routed database its
+  repair took setup at SS from -134.5 to -83.8 ps by its own estimate
+  and the failing endpoints from 626 to 112, but its detailed routing
+  from a fresh session had not finished clean when r14 was recorded, so
+  the stage is kept out of the chain to the final database;
+- the clock tree check (`make check-clock-tree`), which r13's tree fails
+  on skew at every corner, and standard cells counted by origin from the
+  database at each stage;
+- standalone SDC views, a Liberty model check and the hand-off check of
+  approved cells and reserved M7 tracks (`make views-check`), and the
+  full-beat bench run.
+
+A third RTL change, which opened the R3 clock gates on `advance_back`
+with hold muxes on the re-pass decision, was proven equivalent to r13's
+RTL and then withdrawn (`77f0e1a`), because its hold muxes made the R3
+window registers the worst class after the tree. The RTL of main is
+r13's.
+
 The RTL was frozen at commit `c9dd937` with the outline fixed at a
 187.920 x 207.360 um core (192.240 x 211.680 um die, specification
 section 10.1). Two RTL changes followed, each called for by a report:
@@ -49,9 +77,11 @@ starting utilization in the same outline.
 | Hold | 8 ps uncertainty | +6.1 ps at SS, +3.9 ps at TT, +3.5 ps at FF, both modes | r13 sign-off | met |
 | Ring clock | 8 ns | met at every corner | r13 sign-off | met |
 | Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 37.1 ps; port registers within 44.5 ps of the mean at SS (limit 45.45) | r13 sign-off clocks | met |
+| Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 369.9, 282.1, 233.6 ps; skew 92.6, 63.4, 48.3 ps at SS, TT, FF; four state macros 47 to 98 ps late at SS | r13 final database, clock tree check (r14 record) | open |
 | Beat rate, four banks | 100% | 100 | r13 sign-off bench | met |
 | Beat rate, one bank | at least 50% | 50.88 | r13 sign-off bench | met |
 | Latency without contention | at most 8 cycles | 8 | r13 sign-off bench | met |
+| Beat rate, full beats (specification section 4.5 mix) | measured, no target | 91.74% of offered cycles, 4.15% of beats with extra passes, 508.7 Gb/s at 0.909 ns | bench run `test=full_beats,seed=12` of `8663d60` | measured |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r13 sign-off coverage | met |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r13 sign-off mutants | met |
 | Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 58,186 synthesized, 74,771 in the final database | r13 | met |
@@ -89,7 +119,9 @@ repository.
 | rumur | protocol models (`make model`, outside CI) |
 
 The mode SDCs source `/opt/signoff/sdc.tcl` for the port budgets counted
-from the mean clock arrival, so a user of the SDC views needs it too.
+from the mean clock arrival. The SDC views that `make views` writes do
+not: their port budgets are resolved to reference pins of the final
+database, and `make views-check` times them against the mode SDCs.
 
 ## Use
 
@@ -115,8 +147,13 @@ cores and the flow the rest.
 | `make synth` | approved cell list and the mapped netlist in `build/synth/` |
 | `make place` | floorplan, power grid, scan flop swap, global placement, scan stitching and detailed placement in `build/pnr/` |
 | `make gds` | clock tree, global and detailed routing, fillers, final database and GDS (`build/pnr/6_final.gds`) |
-| `make views` | hand-off views in `build/views/`: netlists, SPEF, Liberty at SS and FF, LEF abstract, SDC, GDS |
+| `make views` | hand-off views in `build/views/`: netlists, SPEF, Liberty at SS, TT and FF, LEF abstract, standalone SDC of each mode, GDS |
 | `make signoff` | everything to GDS, the views, the project's own checks and `signoff run signoff/hfe.toml`; `DRT_END_ITER=N` makes N (counted from 0) the detailed router's last iteration (default 64), `DRT_THREADS` sets the router's threads (default `THREADS`), `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make eco` | setup and hold repair on the extracted wires of the routed database and ECO routing (`build/pnr/5_3_eco.odb`); not yet in the chain to the final database |
+| `make check-clock-tree` | insertion delay, skew, gate lead and SRAM clock arrivals of the final database at SS, TT and FF against specification section 10.5 (`make check-clock-tree-bad` shows it failing on a faulty copy) |
+| `make views-check` | standalone SDC views and Liberty models timed against the flat block, and the hand-off check of approved cells and reserved M7 tracks on the final database, netlist and abstract (`make views-check-bad` shows each failing on its faulty input) |
+| `make equiv` | register-paired induction proof of the RTL against a reference commit (`EQUIV_GOLD`); `make equiv-bad` shows it failing on a faulty copy |
+| `make gate-enables` | lists every clock gate whose enable has the header's re-pass decision in its fan-in, and fails if there is one (it fails on the current RTL) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets (chains traced port to port) |
 | `make scan-shift-sim` | a pattern flushed through every chain of a netlist (Icarus) |
 | `make model` | the two Murphi models of the ring commands and the context pipeline |
