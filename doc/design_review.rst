@@ -143,7 +143,7 @@ trials are those of run r14 unless the column says otherwise.
      - serious
      - 347 ps of insertion delay and 89 ps of skew at SS, paid through the timing derates on every path
      - targets with their derivation (specification 10.5, table 14) and ``make check-clock-tree`` at SS, TT and FF; trials of gate clusters, tree scope and insertion-delay balancing
-     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps: fails) and on its faulty copy (fails); trials A to D
+     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps and gate lead 103.5, 77.8 and 63.7 ps at SS, TT and FF: fails) and on its faulty copy (fails); trials A to D
    * - R13-3
      - serious
      - gate copies made after stitching put neighbours in a chain on leaves up to 63 ps apart; the hold repair reported 313 buffers while the database gained 8,941

@@ -36,17 +36,21 @@ check (``scripts/check_clock_tree.tcl``, section 4) read r13's tree as:
    ======  =============  ========  ==========  =================================
    Corner  Insertion      Skew      Gate lead   SRAM arrivals beyond tolerance
    ======  =============  ========  ==========  =================================
-   SS      369.9 ps       92.6 ps   21.6 ps     four state macros, +47 to +98 ps
-   TT      282.1 ps       63.4 ps   15.6 ps     four state macros, +29 to +61 ps;
+   SS      369.9 ps       92.6 ps   103.5 ps    four state macros, +47 to +98 ps
+   TT      282.1 ps       63.4 ps   77.8 ps     four state macros, +29 to +61 ps;
                                                 residue banks 2 and 3, -21, -30 ps
-   FF      233.6 ps       48.3 ps   12.3 ps     four state macros, +20 to +40 ps;
+   FF      233.6 ps       48.3 ps   63.7 ps     four state macros, +20 to +40 ps;
                                                 residue banks 2 and 3, -24, -34 ps
    ======  =============  ========  ==========  =================================
 
-Insertion delay and gate lead meet the targets of specification section
-10.5. Skew misses its targets (60, 45 and 38 ps) at every corner, and the
-four state macros hang 47 to 98 ps behind the flops at SS on the
-delay-buffer nets that the nearest-net rule chose.
+Insertion delay meets the targets of specification section 10.5. Skew
+(targets 60, 45 and 38 ps) and gate lead (the same) miss at every
+corner: a gate copy's clock pin runs up to 103.5 ps ahead of its flops
+at SS (``u_header.u_cg_pass.u_icg_1``), through its two-buffer subtree.
+The four state macros hang 47 to 98 ps behind the flops at SS on the
+delay-buffer nets that the nearest-net rule chose. A first version of
+the check measured the lead only to flops that a copy drives directly,
+and read 21.6 ps; it now follows the copy's buffer subtree.
 
 2. Clock tree trials
 ====================
@@ -68,7 +72,9 @@ Arrivals are over every register clock pin at SS.
    D      as C, macro clusters of 16 within 40 um     357 to 418       377        337        -237.2
    =====  ==========================================  ===============  =========  =========  ==========
 
-Trial C balanced the flops best (31 ps from p5 to p95 against r13's 72)
+r13's row gives its arrivals on the database of its tree stage and its
+worst setup at the start of that stage's repair. Trial C balanced the
+flops best (31 ps from p5 to p95 against r13's 72)
 with the copies one gate delay ahead of their flops. Its misses split
 into two classes: 411 gate enables down to -236.1 ps, now spread over
 1,098 copies, and data endpoints no worse than -69.3 ps (``u_header.len_hot``).

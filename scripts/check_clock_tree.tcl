@@ -143,6 +143,27 @@ judge [expr {$skew <= [dict get $target_skew $corner]}] \
 # Clock gate copies
 # ==================================================================
 
+# A gate copy drives its flops directly or through a buffer subtree.
+proc gate_flops {net} {
+    global clk_flops
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend found {*}[gate_flops $out]
+            }
+        } elseif {[dict exists $clk_flops [plain [$inst getName]]]} {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
 set worst_lead 0.0
 set worst_gate ""
 set gates 0
@@ -158,11 +179,8 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![dict exists $clk_flops [plain [[$iterm getInst] getName]]]} {
-            continue
-        }
-        set value [arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach pin [gate_flops $net] {
+        set value [arrival $pin]
         if {$value ne "" && $value - $gate_arrival > $worst_lead} {
             set worst_lead [expr {$value - $gate_arrival}]
             set worst_gate [$inst getName]

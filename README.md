@@ -49,7 +49,7 @@ judged the changes after the clock tree or on r13's routed database:
   from a fresh session had not finished clean when r14 was recorded, so
   the stage is kept out of the chain to the final database;
 - the clock tree check (`make check-clock-tree`), which r13's tree fails
-  on skew at every corner, and standard cells counted by origin from the
+  on skew and gate lead at every corner, and standard cells counted by origin from the
   database at each stage;
 - standalone SDC views, a Liberty model check and the hand-off check of
   approved cells and reserved M7 tracks (`make views-check`), and the
@@ -77,7 +77,7 @@ starting utilization in the same outline.
 | Hold | 8 ps uncertainty | +6.1 ps at SS, +3.9 ps at TT, +3.5 ps at FF, both modes | r13 sign-off | met |
 | Ring clock | 8 ns | met at every corner | r13 sign-off | met |
 | Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 37.1 ps; port registers within 44.5 ps of the mean at SS (limit 45.45) | r13 sign-off clocks | met |
-| Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 369.9, 282.1, 233.6 ps; skew 92.6, 63.4, 48.3 ps at SS, TT, FF; four state macros 47 to 98 ps late at SS | r13 final database, clock tree check (r14 record) | open |
+| Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 369.9, 282.1, 233.6 ps (met); skew 92.6, 63.4, 48.3 ps and gate lead 103.5, 77.8, 63.7 ps at SS, TT, FF; four state macros 47 to 98 ps late at SS | r13 final database, clock tree check (r14 record) | open |
 | Beat rate, four banks | 100% | 100 | r13 sign-off bench | met |
 | Beat rate, one bank | at least 50% | 50.88 | r13 sign-off bench | met |
 | Latency without contention | at most 8 cycles | 8 | r13 sign-off bench | met |
