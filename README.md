@@ -49,8 +49,8 @@ judged the changes after the clock tree or on r13's routed database:
   from a fresh session had not finished clean when r14 was recorded, so
   the stage is kept out of the chain to the final database;
 - the clock tree check (`make check-clock-tree`), which r13's tree fails
-  on skew and gate lead at every corner, and standard cells counted by origin from the
-  database at each stage;
+  on skew and gate lead at every corner, and standard cells counted by
+  origin from the database at each stage;
 - standalone SDC views, a Liberty model check and the hand-off check of
   approved cells and reserved M7 tracks (`make views-check`), and the
   full-beat bench run.
