@@ -230,9 +230,11 @@ The repair of every failing endpoint took 1,867 iterations in about 50
 minutes. The nets that it changed were timed by wire load models
 (EST-0027), so the after column is an estimate until the nets are routed.
 The detailed router took 17 minutes for pin access and then reported no
-violation at 10% and 20% of its first iteration and 827,522 at 30% and
-40%, about 80 minutes in. It was not seen to finish before r14 was
-recorded, so the ECO stage stays out of the chain to the final database.
+violation at 10% and 20% of its first iteration, 827,522 at 30% and
+40%, and 1,816,307 at 90%, more than two hours in (at lowered priority
+for its last hour). Routing a changed netlist from a fresh session with
+r13's wires in place did not work, so the ECO stage stays out of the
+chain to the final database.
 A repair in the detailed router's own session, as the stock flow reroutes
 after its antenna repair, is the next attempt.
 

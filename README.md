@@ -46,8 +46,9 @@ judged the changes after the clock tree or on r13's routed database:
   routes the changed nets (`make eco`). On r13's routed database its
   repair took setup at SS from -134.5 to -83.8 ps by its own estimate
   and the failing endpoints from 626 to 112, but its detailed routing
-  from a fresh session had not finished clean when r14 was recorded, so
-  the stage is kept out of the chain to the final database;
+  from a fresh session counted 1,816,307 violations at 90% of its first
+  iteration, so the stage is kept out of the chain to the final
+  database;
 - the clock tree check (`make check-clock-tree`), which r13's tree fails
   on skew and gate lead at every corner, and standard cells counted by
   origin from the database at each stage;
