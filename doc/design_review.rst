@@ -148,12 +148,12 @@ trials are those of run r14 unless the column says otherwise.
      - serious
      - gate copies made after stitching put neighbours in a chain on leaves up to 63 ps apart; the hold repair reported 313 buffers while the database gained 8,941
      - gate copies made before stitching, each chain taking a cluster's flops in one run; cells counted by origin from the database at each stage (``flow/cell_count.tcl``)
-     - trial s5b; r13's databases counted by stage
+     - trial s5b: hold buffers 4,596 after the tree and 5,617 after global routing, against r13's 8,941 and 10,174, with setup at global routing equal to r13's (-141.6 against -143.5 ps)
    * - R13-4
      - moderate
      - five SRAM clock pins hung on delay-buffer nets ahead of the leaves (state macros 47 to 98 ps late at SS)
      - each macro's arrival chosen from its read and write paths (specification table 15) and met on the ungated branch that gives it, chosen twice
-     - trial s5b; ``scripts/check_clock_tree.tcl``
+     - trial s5b (all nine macros within 17 ps of target after the tree); ``scripts/check_clock_tree.tcl``
    * - R13-5
      - moderate
      - setup repaired only on the worst tenth after the tree and never after global routing or on the routed database

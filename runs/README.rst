@@ -34,7 +34,7 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r11    global route     3          -372.4      -164.0       -82.5     0         23,686  63,638 / 9,900  ``r11_first_full_pass.rst``
    r12    sign-off         3          -336.4      -109.9       -72.1     0         1,386   63,647 / 9,903  ``r12_first_signoff_run.rst``
    r13    sign-off         3          -134.5      -23.3        +3.5      0         0       74,771 / 10,758 ``r13_closure_pass.rst``
-   r14    global route     3          -130.4      -29.4        +8.6      0         --      69,213 / --     ``r14_tree_and_repair_trials.rst``
+   r14    global route     3          -141.6      -41.8        -0.3      0         --      70,272 / --     ``r14_tree_and_repair_trials.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ==============  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -63,7 +63,7 @@ r14 is a set of trials judged after the clock tree or on r13's routed
 database: gate clusters and tree scope (trials A to D on r13's
 placement), the third RTL change with r13's flow and with trial C's tree
 (s5rtl, s5int), the flow changes now in main (s5b), and the ECO stage on
-r13's routed database (E). Its row gives trial s5b's timing after the
-tree stage (setup at SS and hold with placement parasitics, after the
-stage's repairs) and the overflow of its global routing. No trial was
-routed in detail, so r13 remains the latest sign-off run.
+r13's routed database (E). Its row gives trial s5b after its
+global-route stage (setup at SS and hold on global-route wires, after
+the stage's repairs). No trial was routed in detail, so r13 remains the
+latest sign-off run.

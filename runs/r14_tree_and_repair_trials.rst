@@ -195,10 +195,27 @@ stage:
    =====================  ===============  ===============
 
 Global routing of s5b's tree stage found no overflow, with 800,193 um
-of wire (r13: 763,273). On the routed estimates, before the new setup
-repair of the stage, setup at SS was -162.5 ps with 887 failing endpoints
-(``lane_window[304]``); r13's global-route stage ended at -143.5 ps with
-no setup repair.
+of wire (r13: 763,273). On the routed estimates the stage's new setup
+repair took the worst slack from -162.5 to -141.5 ps and the failing
+endpoints from 887 to 813 in 300 iterations, and its hold repair added
+1,021 buffers:
+
+.. table:: Table 5b. Trial s5b against r13 after the global-route stage
+
+   ==================================  ===========  ===========
+   Figure (SS, global-route wires)     r13          s5b
+   ==================================  ===========  ===========
+   worst setup                         -143.5 ps    -141.6 ps
+   total negative slack                -44.2 ns     -41.8 ns
+   worst hold                          -1.0 ps      -0.3 ps
+   hold buffers in the database        10,174       5,617
+   standard cells                      74,771       70,272
+   ==================================  ===========  ===========
+
+Main's flow therefore reaches global routing with the same setup as
+r13's and 4,500 fewer cells, most of them hold buffers. Neither closes
+the R3 gate enables, whose cause is in the RTL (finding R13-1) and in
+the gate copies' buffer subtrees (table 1, gate lead).
 
 6. ECO on r13's routed database
 ===============================
