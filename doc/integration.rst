@@ -511,7 +511,36 @@ database and the abstract. ``make views-check-bad`` runs each check on
 its bad case in ``tests/cases/`` (``views_sdc_bad.sh``,
 ``views_model_bad.tcl``, ``check_handoff_bad.sh``), on which it must
 fail, and ``make signoff`` runs both targets. These checks came after
-run r13, and no result of them on a complete run is given here.
+run r13 and were run on r13's final database and parasitics, with the
+views written again from it:
+
+.. table:: Table 11a. View checks on run r13's final database
+
+   ==========================  ==================================================
+   Check                       Result
+   ==========================  ==================================================
+   standalone SDC views        both modes at SS, TT and FF: worst setup and hold
+                               and every port's slack within 1.0 ps of the mode
+                               constraints; the view with one budget moved by
+                               20 ps fails
+   timing models               port setup within 1.30 ps (SS), 1.02 ps (TT) and
+                               1.16 ps (FF), input hold within 0.01 ps, of the
+                               flat block timed without derates; the model with
+                               one arc 30 ps larger fails
+   hand-off check              approved cells only (SLVT 7.1%), no block shape on
+                               any of the 1,002 reserved M7 tracks; the copies
+                               with an unapproved cell, a wire on a reserved
+                               track and an abstract obstruction on one fail
+   ==========================  ==================================================
+
+Two limits of the models stand. Against sign-off's derated timing their
+input arcs at SS are optimistic by up to 35 ps for setup and 26 ps for
+hold, so the top level must apply its own derates. Output hold is not
+modelled: a Liberty arc holds one delay table, the late one, so the
+model's hold at the outputs is optimistic by up to 206 ps at SS, 152 ps
+at TT and 123 ps at FF (all on ``s_axis_tready``; the median port is
+off by 9 to 17 ps). The reset inputs, bounded by ``set_max_delay
+-ignore_clock_latency``, and the clock ports have no arc of their own.
 
 12. Open items
 ==============
@@ -533,7 +562,8 @@ run r13.
    Sign-off verdict             SIGNOFF OPEN, 27 checks passed, slack open
    DRC                          no marker in the 88 of 440 windows judged, the other 352
                                 windows not run
-   View checks of section 11.3  not run on r13, whose SDC views need the sign-off helper
+   Timing models                no OCV derate; output hold optimistic by up to 206 ps
+                                at SS (section 11.3)
    SRAM models                  typical-only, so timing, power and IR drop are estimates
    Port register spread         44.5 ps at SS against a 45.45 ps limit, met by less
                                 than 1 ps

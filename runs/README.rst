@@ -18,24 +18,24 @@ Hold, overflow and DRC count are given only where the stage measures them.
 
 .. table:: Table 1. Runs
 
-   =====  ===============  =========  ==========  ===========  ========  ========  ======  ==============  =======================================
-   Run    Stage reached    LANES      WNS (ps)    TNS (ns)     Hold      Overflow  DRC     Cells / area    Record
-   =====  ===============  =========  ==========  ===========  ========  ========  ======  ==============  =======================================
-   r01    synthesis        4          -991.3      -2452.2      --        --        --      78,916 / 9,842  ``r01_first_synthesis.rst``
-   r02    synthesis        4          -226.9      -31.6        -13.6     --        --      55,955 / 7,574  ``r02_second_synthesis.rst``
-   r03    detailed place   4          -170.8      -175.5       --        0 (est.)  --      60,350 / 9,003  ``r03_first_placement.rst``
-   r04    synthesis        4          -73.6       -5.5         -13.6     --        --      60,682 / --     ``r04_timing_pass.rst``
-   r05    synthesis        3 and 4    --          --           --        --        --      58,084 (L=3)    ``r05_lane_count.rst``
-   r06    detailed place   3          -9.3        -0.196       --        0         --      62,902 / 9,512  ``r06_placement.rst``
-   r07    detailed place   3          -84.7       -14.7        --        0         --      62,219 / 9,407  ``r07_ci_placement.rst``
-   r08    detailed place   3          -9.3        -0.196       --        0         --      62,902 / 9,512  ``r08_placement.rst``
-   r09    detailed place   3          -7.6        -0.069       --        0         --      61,830 / 9,412  ``r09_ci_placement.rst``
-   r10    clock tree       3          -346.0      -166.2       --        --        --      --              ``r10_first_clock_tree.rst``
-   r11    global route     3          -372.4      -164.0       -82.5     0         23,686  63,638 / 9,900  ``r11_first_full_pass.rst``
-   r12    sign-off         3          -336.4      -109.9       -72.1     0         1,386   63,647 / 9,903  ``r12_first_signoff_run.rst``
-   r13    sign-off         3          -134.5      -23.3        +3.5      0         0       74,771 / 10,758 ``r13_closure_pass.rst``
-   r14    global route     3          -141.6      -41.8        -0.3      0         --      70,272 / --     ``r14_tree_and_repair_trials.rst``
-   =====  ===============  =========  ==========  ===========  ========  ========  ======  ==============  =======================================
+   =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
+   Run    Stage reached    LANES      WNS (ps)    TNS (ns)     Hold      Overflow  DRC     Cells / area      Record
+   =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
+   r01    synthesis        4          -991.3      -2452.2      --        --        --      78,916 / 9,842    ``r01_first_synthesis.rst``
+   r02    synthesis        4          -226.9      -31.6        -13.6     --        --      55,955 / 7,574    ``r02_second_synthesis.rst``
+   r03    detailed place   4          -170.8      -175.5       --        0 (est.)  --      60,350 / 9,003    ``r03_first_placement.rst``
+   r04    synthesis        4          -73.6       -5.5         -13.6     --        --      60,682 / --       ``r04_timing_pass.rst``
+   r05    synthesis        3 and 4    --          --           --        --        --      58,084 (L=3)      ``r05_lane_count.rst``
+   r06    detailed place   3          -9.3        -0.196       --        0         --      62,902 / 9,512    ``r06_placement.rst``
+   r07    detailed place   3          -84.7       -14.7        --        0         --      62,219 / 9,407    ``r07_ci_placement.rst``
+   r08    detailed place   3          -9.3        -0.196       --        0         --      62,902 / 9,512    ``r08_placement.rst``
+   r09    detailed place   3          -7.6        -0.069       --        0         --      61,830 / 9,412    ``r09_ci_placement.rst``
+   r10    clock tree       3          -346.0      -166.2       --        --        --      --                ``r10_first_clock_tree.rst``
+   r11    global route     3          -372.4      -164.0       -82.5     0         23,686  63,638 / 9,900    ``r11_first_full_pass.rst``
+   r12    sign-off         3          -336.4      -109.9       -72.1     0         1,386   63,647 / 9,903    ``r12_first_signoff_run.rst``
+   r13    sign-off         3          -134.5      -23.3        +3.5      0         0       74,771 / 10,758   ``r13_closure_pass.rst``
+   r14    global route     3          -141.6      -41.8        -0.3      0         --      70,272 / --       ``r14_tree_and_repair_trials.rst``
+   =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
 standard-cell area in um2. From r10 on, timing uses propagated clocks;

@@ -95,16 +95,16 @@ and mutants passed at r13's figures. Two trials placed it:
 
 .. table:: Table 3. Gate enable trials after the tree
 
-   =====  ==========================  =======  ============  ===========  ===============
-   Trial  Flow                        Cells    Before repair Endpoints    After repair
-   =====  ==========================  =======  ============  ===========  ===============
-   r13    r13's RTL and flow          58,186   -256.5 ps     643, -27.8   -110.5 ps (249
-                                               ns                         iterations)
-   s5rtl  change 3, r13's flow        59,243   -204.1 ps     1,128, -78.6 -189.8 ps (220
-                                                             ns           iterations)
-   s5int  change 3, trial C's tree,   59,243   -130.7 ps     1,270, -52.9 -143.4 ps (944
-          SRAM targets, full repair                          ns           iterations)
-   =====  ==========================  =======  ============  ===========  ===============
+   =====  ==========================  =======  =============  ============  ===============
+   Trial  Flow                        Cells    Before repair  Endpoints     After repair
+   =====  ==========================  =======  =============  ============  ===============
+   r13    r13's RTL and flow          58,186   -256.5 ps      643, -27.8    -110.5 ps (249
+                                                              ns            iterations)
+   s5rtl  change 3, r13's flow        59,243   -204.1 ps      1,128, -78.6  -189.8 ps (220
+                                                              ns            iterations)
+   s5int  change 3, trial C's tree,   59,243   -130.7 ps      1,270, -52.9  -143.4 ps (944
+          SRAM targets, full repair                           ns            iterations)
+   =====  ==========================  =======  =============  ============  ===============
 
 (Endpoints and their total slack are the repair's own count at its start.)
 The enables met, but the re-pass decision now selects 715 hold muxes
