@@ -288,4 +288,6 @@ measured, since no new tree was extracted, and the clock check was not
 run on a new tree for the same reason. The CI dry run of commit
 ``474ad8e`` passed every part (function checks 791 s beside the flow,
 early checks 161 s) in about 46 minutes, on a machine shared with trial
-s5b's tree stage, so its time is not a clean figure.
+s5b's tree stage. The dry run of ``e23c639``, with the machine quiet but
+for the end of trial s5b's global routing, passed every part in about 36
+minutes (function checks 764 s beside the flow, early checks 146 s).
