@@ -158,34 +158,51 @@ module hfe_header
   assign wait_pos = start_pos(skid_state[ST_HDR +: H_W], class_entry[skid_state[ST_CLASS +: 2]]);
   assign r2_pos   = start_pos(r2_state[ST_HDR +: H_W], class_entry[r2_state[ST_CLASS +: 2]]);
 
+  // The flow compare gives at most one of sel_recent and sel_history
+  // (hfe_merge sets each only when no younger source matched), so the
+  // entering slot's fields are an AND-OR of the sources rather than a
+  // priority chain, and the first length byte of each source is decoded
+  // ahead of the select, so that no decode follows the flow compare.
+  logic [26:0] hist_pos [HIST];
+  logic [26:0] recent_pos;
+  logic        sel_none;
+  logic [79:0] hot_enter;
+
   always_comb begin
-    enter_hdr     = in_state[ST_HDR +: H_W];
-    enter_tmpl    = in_state[ST_TMPL +: 6];
-    enter_tmpl_ok = in_state[ST_TOK] & ~in_cmd;
-    enter_len_ok  = in_state[ST_LOK] & ~in_cmd;
-    enter_base    = {1'b0, in_state[ST_NEXT +: 20]};
+    for (int k = 0; k < HIST; k++)
+      hist_pos[k] = start_pos(hist_hdr[k], class_entry[hist_class[k]]);
+  end
+
+  assign recent_pos = start_pos(r4_state[ST_HDR +: H_W], class_entry[r4_state[ST_CLASS +: 2]]);
+  assign sel_none   = ~sel_recent & ~(|sel_history);
+
+  always_comb begin
+    enter_hdr     = {H_W{sel_none}} & in_state[ST_HDR +: H_W];
+    enter_tmpl    = {6{sel_none}} & in_state[ST_TMPL +: 6];
+    enter_tmpl_ok = sel_none & in_state[ST_TOK] & ~in_cmd;
+    enter_len_ok  = sel_none & in_state[ST_LOK] & ~in_cmd;
+    enter_base    = {21{sel_none}} & {1'b0, in_state[ST_NEXT +: 20]};
     enter_add     = '0;
-    enter_pos     = skid_full ? wait_pos : r2_pos;
+    enter_pos     = {27{sel_none}} & (skid_full ? wait_pos : r2_pos);
+    hot_enter     = {80{sel_none}} & (skid_full ? decode80(wait_pos[17:9]) : decode80(r2_pos[17:9]));
     for (int k = 0; k < HIST; k++) begin
-      if (sel_history[k]) begin
-        enter_hdr     = hist_hdr[k];
-        enter_tmpl    = hist_tmpl[k];
-        enter_tmpl_ok = hist_tmpl_ok[k];
-        enter_len_ok  = hist_len_ok[k];
-        enter_base    = hist_base[k];
-        enter_add     = hist_add[k];
-        enter_pos     = start_pos(hist_hdr[k], class_entry[hist_class[k]]);
-      end
+      enter_hdr     = enter_hdr     | ({H_W{sel_history[k]}} & hist_hdr[k]);
+      enter_tmpl    = enter_tmpl    | ({6{sel_history[k]}} & hist_tmpl[k]);
+      enter_tmpl_ok = enter_tmpl_ok | (sel_history[k] & hist_tmpl_ok[k]);
+      enter_len_ok  = enter_len_ok  | (sel_history[k] & hist_len_ok[k]);
+      enter_base    = enter_base    | ({21{sel_history[k]}} & hist_base[k]);
+      enter_add     = enter_add     | ({19{sel_history[k]}} & hist_add[k]);
+      enter_pos     = enter_pos     | ({27{sel_history[k]}} & hist_pos[k]);
+      hot_enter     = hot_enter     | ({80{sel_history[k]}} & decode80(hist_pos[k][17:9]));
     end
-    if (sel_recent) begin
-      enter_hdr     = r4_state[ST_HDR +: H_W];
-      enter_tmpl    = r4_state[ST_TMPL +: 6];
-      enter_tmpl_ok = r4_state[ST_TOK];
-      enter_len_ok  = r4_state[ST_LOK];
-      enter_base    = r4_next_base;
-      enter_add     = r4_next_add;
-      enter_pos     = start_pos(r4_state[ST_HDR +: H_W], class_entry[r4_state[ST_CLASS +: 2]]);
-    end
+    enter_hdr     = enter_hdr     | ({H_W{sel_recent}} & r4_state[ST_HDR +: H_W]);
+    enter_tmpl    = enter_tmpl    | ({6{sel_recent}} & r4_state[ST_TMPL +: 6]);
+    enter_tmpl_ok = enter_tmpl_ok | (sel_recent & r4_state[ST_TOK]);
+    enter_len_ok  = enter_len_ok  | (sel_recent & r4_state[ST_LOK]);
+    enter_base    = enter_base    | ({21{sel_recent}} & r4_next_base);
+    enter_add     = enter_add     | ({19{sel_recent}} & r4_next_add);
+    enter_pos     = enter_pos     | ({27{sel_recent}} & recent_pos);
+    hot_enter     = hot_enter     | ({80{sel_recent}} & decode80(recent_pos[17:9]));
   end
 
   // ===========================================================================
@@ -429,11 +446,9 @@ module hfe_header
 
   logic [79:0] hot_offs;
   logic [79:0] hot_keep;
-  logic [79:0] hot_enter;
 
   assign hot_offs  = decode80(offs[2]);
   assign hot_keep  = decode80(keep_clamp + offs[2]);
-  assign hot_enter = decode80(enter_pos[17:9]);
 
   // ===========================================================================
   // History of the last beats that left R3, shifted in from R4
