@@ -79,6 +79,7 @@ route: global-route
 
 final: route
 	$(call pnr_stage,6_final,flow/final.tcl,flow/final.tcl flow/platform.tcl $(PNR)/5_2_route.stamp)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/final_shapes.txt $(PNR)/reports/final.png
 
 # Setup and hold repaired once more on the extracted wires of the routed
 # database, and the changed nets routed again. The stage is not in the
@@ -86,7 +87,6 @@ final: route
 # has not yet been seen to finish clean (trial E of run r14).
 eco: route
 	$(call pnr_stage,5_3_eco,flow/eco.tcl,flow/eco.tcl flow/platform.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/5_2_route.stamp $(PNR)/route_settings.txt)
-	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/final_shapes.txt $(PNR)/reports/final.png
 
 # ==================================================================
 # GDS
