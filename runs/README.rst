@@ -35,6 +35,7 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r12    sign-off         3          -336.4      -109.9       -72.1     0         1,386   63,647 / 9,903    ``r12_first_signoff_run.rst``
    r13    sign-off         3          -134.5      -23.3        +3.5      0         0       74,771 / 10,758   ``r13_closure_pass.rst``
    r14    global route     3          -141.6      -41.8        -0.3      0         --      70,272 / --       ``r14_tree_and_repair_trials.rst``
+   r15    sign-off         3          -124.0      -24.1        +4.0      0         0       70,272 / 10,439   ``r15_main_flow_signoff.rst``
    r16    clock tree       3          -122.3      -31.8        +8.3      --        --      69,504 / --       ``r16_buffering_and_gate_trials.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
@@ -68,6 +69,11 @@ r13's routed database (E). Its row gives trial s5b after its
 global-route stage (setup at SS and hold on global-route wires, after
 the stage's repairs). No trial was routed in detail, so r13 remains the
 latest sign-off run.
+
+r15 is the third complete ``make signoff`` run, the first of main's
+flow since r13 (commit ``2037068``, r13's RTL), from an empty build
+folder. Its figures are sign-off's (hold at FF), and ``signoff.csv`` and
+``final.png`` are r15's.
 
 r16 is a set of trials beside r15 on trial s5b's databases: balanced
 trees for deeply buffered high-fanout nets (F) and a placement without
