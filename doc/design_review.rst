@@ -123,8 +123,9 @@ run is in the README.
 
 Run r13's record, scripts and layout picture were reviewed after the run
 for the closure work and for the hand-off. The findings are numbered
-R13-1 to R13-6 for closure and H-1 and H-2 for the hand-off. The covering
-trials are those of run r14 unless the column says otherwise.
+R13-1 to R13-6 for closure and H-1 and H-2 for the hand-off; T-1 was
+found afterwards by the analysis of a trial. The covering trials are
+those of run r14 unless the column says otherwise.
 
 .. list-table:: Table 3. Review of run r13
    :header-rows: 1
@@ -143,27 +144,32 @@ trials are those of run r14 unless the column says otherwise.
      - serious
      - 347 ps of insertion delay and 89 ps of skew at SS, paid through the timing derates on every path
      - targets with their derivation (specification 10.5, table 14) and ``make check-clock-tree`` at SS, TT and FF; trials of gate clusters, tree scope and insertion-delay balancing
-     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps and gate lead 103.5, 77.8 and 63.7 ps at SS, TT and FF: fails) and on its faulty copy (fails); trials A to D
+     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps and gate lead 103.5, 77.8 and 63.7 ps at SS, TT and FF: fails) and on its faulty copy (fails); trials A to D; run r15's final database (skew 91.7, 66.5 and 54.4 ps, gate lead 114.3, 84.5 and 67.7 ps: fails, listed in the open items); trials M and H of run r16
    * - R13-3
      - serious
      - gate copies made after stitching put neighbours in a chain on leaves up to 63 ps apart; the hold repair reported 313 buffers while the database gained 8,941
      - gate copies made before stitching, each chain taking a cluster's flops in one run; cells counted by origin from the database at each stage (``flow/cell_count.tcl``)
-     - trial s5b: hold buffers 4,596 after the tree and 5,617 after global routing, against r13's 8,941 and 10,174, with setup at global routing equal to r13's (-141.6 against -143.5 ps)
+     - trial s5b: hold buffers 4,596 after the tree and 5,617 after global routing, against r13's 8,941 and 10,174, with setup at global routing equal to r13's (-141.6 against -143.5 ps); run r15 reproduced it and ended with 70,272 cells against r13's 74,771
    * - R13-4
      - moderate
      - five SRAM clock pins hung on delay-buffer nets ahead of the leaves (state macros 47 to 98 ps late at SS)
      - each macro's arrival chosen from its read and write paths (specification table 15) and met on the ungated branch that gives it, chosen twice
-     - trial s5b (all nine macros within 17 ps of target after the tree); ``scripts/check_clock_tree.tcl``
+     - trial s5b (all nine macros within 17 ps of target after the tree); ``scripts/check_clock_tree.tcl`` on run r15 (eight of nine within tolerance at SS, one state macro 25.6 ps early; one residue macro 17.3 ps early at FF)
    * - R13-5
      - moderate
      - setup repaired only on the worst tenth after the tree and never after global routing or on the routed database
      - setup repair after global routing; ECO stage ``flow/eco.tcl`` (extracted wires, repair of every failing endpoint, ECO routing, ``make eco``), kept out of the chain to the final database until its routing finishes clean
-     - trial E on r13's routed database; trial s5int (repair of every endpoint after the tree did not converge in 95 minutes)
+     - trial E on r13's routed database; trial s5int (repair of every endpoint after the tree did not converge in 95 minutes); trial G of run r16 (repair of every endpoint after global routing no better after 450 iterations)
    * - R13-6
      - minor
      - the port registers were within 44.5 ps of the mean clock arrival at SS against 45.45 ps
      - the figure is given in each run record that extracts a new tree
-     - r13 record; no tree of r14 was extracted
+     - r13 record (44.5 ps); run r15: 41.9 ps at SS
+   * - T-1
+     - serious
+     - found by trial analysis of run r16, not by the review: with ideal clocks the placed database missed setup on the header's pass state (``u_header.len_hot``, -82.9 ps, 80 endpoints), on the path from the R2 context hit through the flow compare's priority select and a decode of the first length byte after it
+     - RTL change 4 (``da8a11b``): the entering slot's fields are an AND-OR of the flow-compare sources (at most one select is high) and each source's first length byte is decoded ahead of the select; no register changed
+     - ``make equiv`` against r13's RTL (12,980 pairs proven, 0 unproven); sign-off's function checks (bench, coverage, mutants), the reset simulation and the placed and early checks on the changed RTL; trial H of run r16 (placement +0.1 ps with no failing endpoint; -101.6 ps after 300 iterations of the tree stage's repair, where OpenROAD stopped on an internal error; trial H2 reran the repair without the iteration cap)
    * - H-1
      - moderate
      - the mode SDC views source an installed file of the sign-off tool

@@ -80,6 +80,11 @@ trees for deeply buffered high-fanout nets (F) and a placement without
 the placer's buffers (P1), both worse at placement; small copies of the
 four R3 gates with the copy's buffer moved above it (M), 8 ps better
 after the tree and 2.4 ns worse in total; and a setup repair over every
-endpoint after global routing (G), no better after 450 iterations. Its
-row gives trial M after its tree stage. None is in main.
+endpoint after global routing (G), no better after 450 iterations; and
+RTL change 4 (H, the header's entering-slot select), which meets setup
+at placement with ideal clocks (+0.1 ps against -83.0) and stood at
+-101.6 ps after 300 iterations of the tree stage's repair, where
+OpenROAD stopped on an internal error. Its row gives trial M after its
+tree stage, the last trial stage that ended. Only change 4 is in main
+(``da8a11b``).
 

@@ -7,12 +7,13 @@ r16: buffering, gate copy and repair trials
 ===========================================
 
 Run r13 missed setup at SS in ``func`` by 134.5 ps, and the trials of
-run r14 left the same classes open. r16 is four trials beside run r15
-(the complete run of main's flow), each on the databases of trial s5b of
-r14, whose stage scripts are main's: s5b's placement and tree stages
-were reproduced exactly by r15 (setup after the tree stage -130.4 ps in
-both). Each trial changed one stage and was judged at that stage against
-s5b. No trial was routed. Figures are OpenROAD's at SS: with placement
+run r14 left the same classes open. r16 is five trials beside run r15
+(the complete run of main's flow). Four (F, P1, M, G) each changed one
+stage on the databases of trial s5b of r14, whose stage scripts are
+main's (s5b's placement and tree stages were reproduced exactly by r15,
+setup after the tree stage -130.4 ps in both), and were judged at that
+stage against s5b. The fifth (H) ran main's flow from synthesis on a
+change of the RTL. No trial was routed. Figures are OpenROAD's at SS: with placement
 parasitics and ideal clocks at placement, with placement parasitics and
 propagated clocks after the tree, and on global-route wires at global
 routing. Trials ran at four threads and lowered priority beside r15.
@@ -115,35 +116,99 @@ path as the capped one and was no better after 450 iterations (48
 minutes), with all 887 endpoints still failing (total from -48.9 to
 -41.7 ns). It was stopped.
 
-3. Where this leaves closure
+3. Trial H: the entering slot's select in the RTL
+=================================================
+
+The worst placed path (section 1) runs from the R2 context hit through
+the flow compare's selects into the header, where the entering slot's
+header start, positions and state came from a priority chain over the
+history entries and R4 (``if (sel_history[k])`` in a loop, then
+``sel_recent``), and the first length byte was decoded after that chain
+(``decode80(enter_pos)``). The merge unit sets each select only when no
+younger source matched, so at most one is high. Commit ``da8a11b``
+makes the entering fields an AND-OR of the sources and decodes each
+source's first length byte ahead of the select. No register changed.
+
+- ``make equiv`` against the RTL of r13 (``0eca8ff``): 12,980 register
+  pairs proven, 0 unproven (6.5 minutes).
+- Sign-off's function checks on the changed RTL (lock, design, bench,
+  coverage, mutants): each passed, with coverage 100% of lines and
+  99.7% of branches by the bench alone.
+- The four-state reset simulation, the placed cell and floorplan checks
+  and sign-off's early checks on trial H's placed database: each passed
+  (SLVT 6.4%).
+
+Trial H ran main's flow (``make cts``, four threads) from synthesis on
+the changed RTL:
+
+.. table:: Table 3. Trial H against s5b (r15) by stage
+
+   ==================================  ===============  ===============
+   Figure (SS)                         s5b / r15        H
+   ==================================  ===============  ===============
+   synthesized cell area               8,023.6 um2      8,067.4 um2
+   placement, before repair            -323.8 ps, 602   -273.8 ps, 522
+                                       endpoints        endpoints
+   placement, after repair             -83.0 ps, 89     +0.1 ps, none
+                                       endpoints        failing
+   tree stage, before setup repair     -170.0 ps        -170.5 ps, 684
+                                                        endpoints
+   tree stage, after 300 iterations    -130.4 ps, 544   -101.6 ps, 684
+   of the capped setup repair          endpoints,       endpoints,
+                                       -29.3 ns         -18.9 ns
+                                       (final line)     (progress line)
+   ==================================  ===============  ===============
+
+The placed database of trial H meets setup with ideal clocks, so the
+header's pass loop no longer misses without skew. After the tree the
+worst setup before repair is the same as s5b's (-170.5 ps): the misses
+are the gate enables and the data paths that clock skew turns into
+misses (section 4). At 300 iterations its capped repair stood at
+-101.6 ps on ``u_header.window[70]``, 29 ps better than s5b's final
+figure, with 684 endpoints still failing by -18.9 ns in all (the
+repair's progress table counts endpoints from its start).
+
+At the end of those 300 iterations OpenROAD stopped with an internal
+error (signal 6, a ``std::stack::top`` assertion in
+``odb::dbDatabase::commitEco`` called from ``rsz::Resizer::journalEnd``
+in ``RepairSetup::repairSetup_Legacy``), so trial H wrote no tree-stage
+database. The same cap ended r15's and s5b's repairs without error. As
+trial H2, the repair was run again from trial H's tree database
+(``4_1_tree.odb``) without ``-max_iterations`` (``-repair_tns 10
+-max_passes 10``): it passed iteration 300 without the error. H2_TEXT
+
+4. Where this leaves closure
 ============================
 
-Three causes remain, in this order of size:
+Three causes remained after the flow trials, and trial H removes the
+first at placement:
 
-1. The header's pass loop misses the cycle with ideal clocks (-82.9 ps
-   at placement, 80 ``len_hot`` endpoints). It is RTL work: the entering
-   slot's positions and the re-pass decision within one cycle, across
-   the 63 um between the context control and the header.
+1. The header's pass loop missed the cycle with ideal clocks (-82.9 ps
+   at placement, 80 ``len_hot`` endpoints). RTL change 4 (``da8a11b``)
+   meets it at placement (+0.1 ps).
 2. Clock skew between the loop's registers after the tree (the R3
    window flops behind the R3 gate copies clocked up to 108 ps before
    ``skid_full`` and the pass state), which turns data paths that meet
-   at placement into 100 ps misses.
-3. The R3 gate enables (finding R13-1), which trial M halves only in
+   at placement into 100 ps misses; r15's clock check reads 91.7 ps of
+   skew and 114.3 ps of gate lead at SS.
+3. The R3 gate enables (finding R13-1), which trial M improves only in
    part.
 
 The flow trials of r14 and r16 (tree scope, clusters, insertion delay,
 gate lead, repair coverage, buffering) each moved the worst slack by 10
-ps or less after the tree. The next attempt is in the RTL: the pass
-loop (cause 1) and the re-pass decision a stage earlier (cause 3),
-with register copies of ``skid_full`` and the R2 hit for their load
-groups.
+ps or less after the tree. The next attempt is the complete flow on
+main with RTL change 4, with the tree stage's repair not capped by
+iterations if the internal error recurs, then the re-pass decision a
+stage earlier in the RTL (cause 3) and the tree's skew between the R3
+gate copies and the ungated loop registers (cause 2).
 
-4. Not run or not checked
+5. Not run or not checked
 =========================
 
 No trial was routed or extracted, so no figure here is sign-off's. Trial
 F and P1 were stopped after their placement stage's repair, trial G
-during its setup repair. The clock check (``make check-clock-tree``)
+during its setup repair; trial H stopped on the timer's internal error
+and H2 is described in section 3 as far as it ran. The clock check (``make check-clock-tree``)
 needs extracted parasitics and was not run on trial M; its gate lead
 above is the project's own measure over placement parasitics (mean flop
 arrival below each copy, through its buffers, less the copy's clock pin

@@ -11,98 +11,110 @@ and three extraction lanes.
 
 ![Final layout](runs/final.png)
 
-The picture is the final database of run r13 (residue macros on the
+The picture is the final database of run r15 (residue macros on the
 north edge, state and template macros on the south edge, flops in green,
 logic in blue, pins in red).
 
 ## Status
 
 The design is **not signed off**: setup at the slow corner in the
-functional mode is open, and every other check passes. Run r13 is a
-complete `make signoff` run from a clean clone of main (commit
-`ec2d7db` for every stage that ran; documents and the open-item list
-were brought to `31c144e` before its sign-off step). It built every
-stage to a GDS and the hand-off views, ran the project's own checks, and
-ran `signoff run signoff/hfe.toml` in both modes at the SS, TT and FF
+functional mode is open, and the project's clock tree check fails on
+skew and gate lead. Every other check passes. Release 1.0 is not
+declared, since it rests on a SIGNOFF PASS run.
+
+Run r15 is the latest complete `make signoff` run: main's flow at commit
+`2037068` (every stage script and document that ran), from an empty
+build folder, started once as `make signoff THREADS=12 DRT_THREADS=14
+DRT_END_ITER=9 SIGNOFF_ARGS=--record`. It built every stage to a GDS
+and the hand-off views, ran the view checks, the project's own checks
+and `signoff run signoff/hfe.toml` in both modes at the SS, TT and FF
 corners. The verdict was
 
     SIGNOFF OPEN hfe (not signed off): 27 passed; open: slack
 
-with the one row of `signoff/pending`. The detailed router ended with no
-violation after five iterations (`make signoff THREADS=12 DRT_THREADS=14
-DRT_END_ITER=9`). The record is `runs/r13_closure_pass.rst`, and
-`runs/signoff.csv` holds its figures.
+with the rows of `signoff/pending`, and `make signoff` ended with
+`failed: check-clock-tree`, the project's open item. The detailed
+router ended with no violation after five iterations. The record is
+`runs/r15_main_flow_signoff.rst`; `runs/signoff.csv` and the picture
+are r15's. Against r13 (the previous complete run) main's flow gained
+10.5 ps of setup at SS and took 4,499 cells out of the final database,
+most of them hold buffers.
 
-Since r13, main has changed the flow and added checks that no complete
-run has used yet, so r13's figures below are those of commit `ec2d7db`,
-not of main. The trials of run r14 (`runs/r14_tree_and_repair_trials.rst`)
-judged the changes after the clock tree or on r13's routed database:
+Since r15, main has changed in two commits, and no complete run has
+used them yet:
 
-- gate copies made before scan stitching, each chain taking a cluster's
-  flops in one run, and each SRAM clock pin hung on the ungated branch
-  that meets its arrival target (specification section 10.5);
-- setup repair after global routing, and an ECO stage that repairs every
-  failing endpoint on the extracted wires of the routed database and
-  routes the changed nets (`make eco`). On r13's routed database its
-  repair took setup at SS from -134.5 to -83.8 ps by its own estimate
-  and the failing endpoints from 626 to 112, but its detailed routing
-  from a fresh session counted 1,816,307 violations at 90% of its first
-  iteration, so the stage is kept out of the chain to the final
-  database;
-- the clock tree check (`make check-clock-tree`), which r13's tree fails
-  on skew and gate lead at every corner, and standard cells counted by
-  origin from the database at each stage;
-- standalone SDC views, a Liberty model check and the hand-off check of
-  approved cells and reserved M7 tracks (`make views-check`), and the
-  full-beat bench run.
+- `da8a11b` (RTL change 4): the header takes the entering slot's fields
+  as an AND-OR of the flow compare's sources and decodes each source's
+  first length byte ahead of the select. No register changed: `make
+  equiv` proves it equal to the RTL of r13 (12,980 register pairs), and
+  sign-off's function checks, the reset simulation and the placed and
+  early checks pass on it. In trial H of run r16 it took setup at
+  placement (ideal clocks) from -82.9 ps on 80 endpoints to +0.1 ps
+  with none failing, and setup after the tree stage's capped repair
+  from -130.4 to -101.6 ps. In that trial OpenROAD stopped with an
+  internal error at the end of the capped repair (section 3 of the r16
+  record), so a complete run of main may stop there too.
+- `7fd292f`: the final layout picture is made by the final stage again.
 
-A third RTL change, which opened the R3 clock gates on `advance_back`
-with hold muxes on the re-pass decision, was proven equivalent to r13's
-RTL and then withdrawn (`77f0e1a`), because its hold muxes made the R3
-window registers the worst class after the tree. The RTL of main is
-r13's.
+The trials of runs r14 and r16 tried the tree (scope, cluster size,
+insertion delay, gate lead), repair coverage (every endpoint after the
+tree, after global routing and on the routed database), and placement
+buffering; none moved the worst slack by more than 10 ps after the
+tree, and none is in main except as recorded in the run table. The
+misses that remain are the R3 clock gate enables behind the header's
+re-pass decision, the header's pass loop, and skew between the loop's
+registers (r16 record, section 4).
 
 The RTL was frozen at commit `c9dd937` with the outline fixed at a
 187.920 x 207.360 um core (192.240 x 211.680 um die, specification
-section 10.1). Two RTL changes followed, each called for by a report:
+section 10.1). Three RTL changes followed, each called for by a report:
 `040442a` by the sign-off comparison of the layout netlist with the RTL
 (mask bit 7 driven as a constant, the header's length position cut to
-its sign bit, three histories packed), and `2b7fc90` to `f19b20c` by
-run r12's setup misses (descriptor lane registers at R6, histories
-filled from R4, early flow compares). r13 carries both, with 46.21%
-starting utilization in the same outline.
+its sign bit, three histories packed), `2b7fc90` to `f19b20c` by run
+r12's setup misses (descriptor lane registers at R6, histories filled
+from R4, early flow compares), and `da8a11b` by trial H's placed paths.
+r15 carries the first two, with 46.21% starting utilization in the same
+outline.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 0.909 ns | setup -134.5 ps at SS (626 of 25,100 endpoints, -23.25 ns in all); +112.6 ps at TT, +196.0 ps at FF | r13 sign-off | open |
-| Hold | 8 ps uncertainty | +6.1 ps at SS, +3.9 ps at TT, +3.5 ps at FF, both modes | r13 sign-off | met |
-| Ring clock | 8 ns | met at every corner | r13 sign-off | met |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 37.1 ps; port registers within 44.5 ps of the mean at SS (limit 45.45) | r13 sign-off clocks | met |
-| Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 369.9, 282.1, 233.6 ps (met); skew 92.6, 63.4, 48.3 ps and gate lead 103.5, 77.8, 63.7 ps at SS, TT, FF; four state macros 47 to 98 ps late at SS | r13 final database, clock tree check (r14 record) | open |
-| Beat rate, four banks | 100% | 100 | r13 sign-off bench | met |
-| Beat rate, one bank | at least 50% | 50.88 | r13 sign-off bench | met |
-| Latency without contention | at most 8 cycles | 8 | r13 sign-off bench | met |
-| Beat rate, full beats (specification section 4.5 mix) | measured, no target | 91.74% of offered cycles, 4.15% of beats with extra passes, 508.7 Gb/s at 0.909 ns | bench run `test=full_beats,seed=12` of `8663d60` | measured |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r13 sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r13 sign-off mutants | met |
-| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 58,186 synthesized, 74,771 in the final database | r13 | met |
-| Starting utilization | 46% | 46.21% | r13 floorplan check | met |
-| Outline height to width | 1:1 to 1.25:1 | 1.10 | r13 floorplan check | met |
-| SLVT share | at most 35% | 7.1% of 74,771 | r13 final database | met |
-| Approved cells only | all | all approved | r13 final database | met |
-| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,477 to 1,482 flops traced port to port; SCAN SHIFT PASS on all eight (routed netlist) | r13 | met |
-| Reserved M7 tracks free | every third track | no block metal on any of 1,002 tracks (final database and LEF abstract) | r13 | met |
-| Power | workload at 0.909 ns | 61.6 mW at TT (macros 27.9 mW, each above the assumed 3, 2 and 2.5 mW) | r13 sign-off power | measured |
-| Static IR drop | at most 2.5% per rail | VDD 1.19%, VSS 1.77% | r13 sign-off ir | met |
-| Routing, DRC, LVS | clean | no router violation; no DRC marker in the rules judged (88 of 440 windows); LVS clean | r13 sign-off | met |
-| Electrical | Liberty and SDC limits, a buffer at every port | every limit met, every port buffered | r13 sign-off | met |
-| RTL against layout | equal | 7 of 7 items (12 of 37,243 points on random cycles) | r13 sign-off rtl | met |
-| Sign-off | SIGNOFF PASS | 27 checks pass; open: slack | r13 | open |
+| Core clock | 0.909 ns | setup -124.0 ps at SS (556 of 25,098 endpoints, -24.09 ns in all); +125.4 ps at TT, +202.1 ps at FF | r15 sign-off | open |
+| Hold | 8 ps uncertainty | +25.3 ps at SS, +15.1 ps at TT, +4.0 ps at FF, both modes | r15 sign-off | met |
+| Ring clock | 8 ns | met at every corner | r15 sign-off | met |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 50.2 ps; port registers within 41.9 ps of the mean at SS (limit 45.45) | r15 sign-off clocks | met |
+| Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 359.3, 270.4, 222.2 ps (met); skew 91.7, 66.5, 54.4 ps and gate lead 114.3, 84.5, 67.7 ps at SS, TT, FF; one state macro 25.6 ps early at SS, one residue macro 17.3 ps early at FF | r15 final database, `make check-clock-tree` | open |
+| Beat rate, four banks | 100% | 100 | r15 sign-off bench | met |
+| Beat rate, one bank | at least 50% | 50.88 | r15 sign-off goals | met |
+| Latency without contention | at most 8 cycles | 8 | r15 sign-off bench | met |
+| Beat rate, full beats (specification section 4.5 mix) | measured, no target | 91.74% of offered cycles, 4.15% of beats with extra passes, 508.7 Gb/s at 0.909 ns | bench run `test=full_beats,seed=12` of `8663d60`; the same figures in r15 | measured |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r15 sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r15 sign-off mutants | met |
+| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 58,186 synthesized, 70,272 in the final database | r15 | met |
+| Starting utilization | 46% | 46.21% | r15 floorplan check | met |
+| Outline height to width | 1:1 to 1.25:1 | 1.10 | r15 floorplan check | met |
+| Die area goal | at most 40,694 um2 | 40,693.4 | r15 sign-off goals | met |
+| SLVT share | at most 35% | 8.9% of 70,272 | r15 final database | met |
+| Approved cells only | all | all approved | r15 final database and netlist | met |
+| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,477 to 1,482 flops traced port to port; SCAN SHIFT PASS on all eight (routed netlist) | r15 | met |
+| Reserved M7 tracks free | every third track | no block metal on any reserved track (final database and LEF abstract) | r15 | met |
+| Power | workload at 0.909 ns | 61.75 mW at TT (macros 27.9 mW, each above the assumed 3, 2 and 2.5 mW) | r15 sign-off power | measured |
+| Static IR drop | at most 2.5% per rail | VDD 1.18%, VSS 1.75% | r15 sign-off ir | met |
+| Routing, DRC, LVS | clean | no router violation; no DRC marker in the rules judged (88 of 440 windows); LVS clean | r15 sign-off | met |
+| Electrical | Liberty and SDC limits, a buffer at every port | every limit met, every port buffered | r15 sign-off | met |
+| RTL against layout | equal | 7 of 7 items (12 of 37,243 points on random cycles) | r15 sign-off rtl | met |
+| Views | standalone SDC and Liberty models within tolerance of the flat block | every view check passed, each faulty copy failed | r15 `make views-check` | met |
+| Sign-off | SIGNOFF PASS | 27 checks pass; open: slack | r15 | open |
 
-The open item is listed with its figure in `signoff/pending`, and
-`runs/r13_closure_pass.rst` gives the next steps. The sign-off command
+The open items are listed with their figures in `signoff/pending`:
+`hfe:slack`, and the project's own `clock-tree`. The sign-off command
 measures clock-pin slew itself; the mode SDCs set no slew limit on clock
-paths, so the project has no clock slew script of its own.
+paths, so the project has no clock slew script of its own. The setup
+target has now been missed by more than three different attempts (r13's
+RTL change and repairs after the tree; r14's tree trials, third RTL
+change and ECO repair; r16's buffering, gate copy and repair trials),
+each recorded with its cause; RTL change 4 is the first of the next
+attempt, which goes on in the RTL of the header's pass loop and the R3
+gate enables.
 
 ## Tools
 
