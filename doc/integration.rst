@@ -16,12 +16,21 @@ two copies, and neither holds an instance-specific value. Its function is
 given in the Ozieri-HFE header field extractor specification and its ports
 in the Ozieri-HFE interface document.
 
-The block is **not signed off**. The latest complete run is r13 (recorded
-at commit ``afc4db0``, every stage script that of commit ``ec2d7db``). Its
-verdict was SIGNOFF OPEN. Setup at the slow corner (SS) in the functional
-mode misses by 134.5 ps, and every other sign-off check passes. Section 12
-lists what is open. Every figure in these notes is from run r13 unless it
-names another run.
+The block is **not signed off**. The latest complete run is r15 (main's
+flow at commit ``2037068``). Its verdict was SIGNOFF OPEN: setup at the
+slow corner (SS) in the functional mode misses by 124.0 ps, and every
+other sign-off check passes; the project's clock tree check fails on
+skew and gate lead. r15 built every view of section 11 from its own
+final database, and every view check passed there and failed on its
+faulty copies. Section 12 lists what is open. The figures in these notes
+are still those of the previous complete run, r13 (recorded at commit
+``afc4db0``, every stage script that of commit ``ec2d7db``), unless they
+name another run; r15's are in its record (``runs/r15_main_flow_signoff.rst``).
+Between the two runs the outline, pin positions, power grid and chain
+lengths are the same, and the reserved tracks are free in both; the
+order of flops within the chains, the cell count, wire (8,847 um on M7
+in r15), IR drop, power and clock figures differ, by the amounts in
+that record.
 
 2. Outline and orientation
 ==========================
