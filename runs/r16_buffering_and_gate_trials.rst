@@ -175,7 +175,14 @@ in ``RepairSetup::repairSetup_Legacy``), so trial H wrote no tree-stage
 database. The same cap ended r15's and s5b's repairs without error. As
 trial H2, the repair was run again from trial H's tree database
 (``4_1_tree.odb``) without ``-max_iterations`` (``-repair_tns 10
--max_passes 10``): it passed iteration 300 without the error. H2_TEXT
+-max_passes 10``): it passed iteration 300 without the error. Its progress
+lines read -101.6 ps at iteration 300 (the same path as H), -89.9 ps at
+iteration 504 once its closing phase had started (555 failing
+endpoints, -13.2 ns), and -89.9 ps with -11.3 ns at iteration 620, where
+it was still running when this record was written. Without the cap the
+repair runs past the stage's 300 iterations and then stood about 40 ps
+better than s5b's stage result; its hold repair and final figures were
+not reached in this session.
 
 4. Where this leaves closure
 ============================

@@ -53,7 +53,10 @@ used them yet:
   with none failing, and setup after the tree stage's capped repair
   from -130.4 to -101.6 ps. In that trial OpenROAD stopped with an
   internal error at the end of the capped repair (section 3 of the r16
-  record), so a complete run of main may stop there too.
+  record), so a complete run of main may stop there too. A rerun of
+  that repair without the iteration cap (trial H2) went past that point
+  and stood at -89.9 ps at iteration 620, still running when this
+  session's records were written.
 - `7fd292f`: the final layout picture is made by the final stage again.
 
 The trials of runs r14 and r16 tried the tree (scope, cluster size,
