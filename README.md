@@ -49,7 +49,8 @@ used them yet:
   equiv` proves it equal to the RTL of r13 (12,980 register pairs), and
   sign-off's function checks, the reset simulation and the placed and
   early checks pass on it. In trial H of run r16 it took setup at
-  placement (ideal clocks) from -82.9 ps on 80 endpoints to +0.1 ps
+  placement (ideal clocks) from -82.9 ps (89 endpoints, 80 of them the
+  pass state) to +0.1 ps
   with none failing, and setup after the tree stage's capped repair
   from -130.4 to -101.6 ps. In that trial OpenROAD stopped with an
   internal error at the end of the capped repair (section 3 of the r16
@@ -63,7 +64,7 @@ The trials of runs r14 and r16 tried the tree (scope, cluster size,
 insertion delay, gate lead), repair coverage (every endpoint after the
 tree, after global routing and on the routed database), and placement
 buffering; none moved the worst slack by more than 10 ps after the
-tree, and none is in main except as recorded in the run table. The
+tree, and none of those flow changes is in main. The
 misses that remain are the R3 clock gate enables behind the header's
 re-pass decision, the header's pass loop, and skew between the loop's
 registers (r16 record, section 4).
