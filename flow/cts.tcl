@@ -204,11 +204,22 @@ global_connect
 # Setup repair with propagated clocks on the worst tenth of the failing
 # endpoints. A repair over every failing endpoint ran past 940
 # iterations in 95 minutes at this stage without converging (trial
-# s5int of run r14), so the tree and global-route stages keep the
-# iteration cap, and the ECO stage (make eco) repairs every endpoint on
-# extracted wires.
+# s5int of run r14), so the repair stays on the worst tenth, and the
+# ECO stage (make eco) repairs every endpoint on extracted wires.
+#
+# No iteration cap here. With the cap at 300, trial H of run r16 (RTL
+# change 4) stopped with an internal error (signal 6 in
+# dbDatabase::commitEco from Resizer::journalEnd) at iteration 300. In
+# the resizer's published source the cap's exit closes the move journal
+# even when an improving move on an endpoint's last pass has closed it
+# already, which fits that error. Without the cap the main phase ends
+# by its own progress test (445 iterations in trial H2, which read the
+# same tree database). The last-gasp phase is skipped: in trial H2 it
+# ran 240 iterations for 1.8 ps, in run r15 35 iterations for 1.9 ps. The
+# swap of the most critical cells to faster threshold voltages still
+# runs after the main phase.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300 -verbose
+repair_timing -setup -repair_tns 10 -max_passes 10 -skip_last_gasp -verbose
 detailed_placement
 
 # Hold repair with propagated clocks, at both corners. Inputs are timed
