@@ -762,6 +762,18 @@ copies (run r14). The tree is built from the ``clk`` and ``ring_clk``
 ports with LVT buffers (BUFx4, BUFx8 and BUFx12), the clock wire
 estimated from M5.
 
+The tree's cells stay as built: the setup repairs after the tree and
+after global routing leave every clock buffer and gate copy alone. In
+run r17 the tree stage's repair had swapped 31 buffers near the root of
+the gated tree to SLVT, which brought the gated registers about 40 ps
+ahead of the ungated ones, and the worst paths ran from ungated control
+registers into gated ones. The tree builder balances the ungated
+registers' tree against the gated subtrees with a chain of delay
+buffers; once the SRAM clock buffers are placed, buffers are taken off
+the bottom of that chain while the ungated registers' median arrival
+stays above the gated registers' median by more than half a buffer
+delay (one buffer, 22 ps, on run r17's tree).
+
 The nine SRAM clock pins (25 fF each) are taken off the net while the
 tree is built, since the tree builder would otherwise give them a
 separate, earlier tree. Each is then driven by a BUFx8 beside the pin

@@ -179,6 +179,138 @@ foreach entry $macro_buffers {
         [$inst getName] [$buffer getName] $arrival $target]
 }
 
+# ==================================================================
+# Register tree delay chain
+# ==================================================================
+
+# The tree builder hangs the tree of the ungated registers below a chain
+# of single-load delay buffers, to balance it against the gated
+# subtrees. Once the macro clock buffers were placed, that chain left
+# the ungated registers 21.9 ps behind the gated ones in run r17
+# (medians 468.4 and 446.5 ps at SS with placement parasitics; the
+# ungated median was 434.1 ps right after the tree builder), and the
+# paths from ungated control registers (u_ctx_ctrl.r2_hit, r4_new) into
+# gated ones pay that. Buffers are taken off the bottom of the chain
+# while the ungated median stays above the gated median by more than
+# half the delay of the next buffer. In trial T2 of run r18 one buffer
+# came off, and the worst setup before the stage's repair went from
+# -170.5 to -154.0 ps.
+estimate_parasitics -placement
+
+proc hfe_is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# nets below a clock gate, through buffers
+proc hfe_gated_nets {block} {
+    set gated [dict create]
+    set todo {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend todo [[$inst findITerm GCLK] getNet]
+        }
+    }
+    while {[llength $todo] > 0} {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {$net eq "NULL" || [dict exists $gated [$net getName]]} { continue }
+        dict set gated [$net getName] 1
+        foreach it [$net getITerms] {
+            if {[$it isInputSignal] && [hfe_is_buffer [$it getInst]]} {
+                lappend todo [[[$it getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $gated
+}
+
+proc hfe_median {values} {
+    set v [lsort -real $values]
+    return [lindex $v [expr {[llength $v] / 2}]]
+}
+
+# median clock arrivals of the ungated and the gated registers of clk,
+# and the ungated registers
+proc hfe_tree_medians {block} {
+    set gated [hfe_gated_nets $block]
+    set ungated_arr {}
+    set gated_arr {}
+    set ungated_insts {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e6} { continue }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} { continue }
+        set net [$iterm getNet]
+        if {[dict exists $gated [$net getName]]} {
+            lappend gated_arr $arrival
+        } else {
+            lappend ungated_arr $arrival
+            lappend ungated_insts [$iterm getInst]
+        }
+    }
+    return [list [hfe_median $ungated_arr] [hfe_median $gated_arr] $ungated_insts [llength $ungated_arr] [llength $gated_arr]]
+}
+
+# the lowest single-load buffer above a register, walking up to the root
+proc hfe_chain_bottom {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set drv [$net getFirstOutput]
+        if {$drv eq "NULL"} { return NULL }
+        set d [$drv getInst]
+        if {![hfe_is_buffer $d]} { return NULL }
+        set loads 0
+        foreach it [$net getITerms] {
+            if {[$it isInputSignal]} { incr loads }
+        }
+        if {$loads == 1} { return $d }
+        set net [[$d findITerm A] getNet]
+    }
+}
+
+set trimmed 0
+while {1} {
+    lassign [hfe_tree_medians $block] ungated_med gated_med ungated_insts n_ungated n_gated
+    # the chain is the one above most ungated registers
+    set count [dict create]
+    foreach inst $ungated_insts {
+        set b [hfe_chain_bottom $inst]
+        if {$b ne "NULL"} { dict incr count [$b getName] }
+    }
+    set bottom NULL
+    set most 0
+    dict for {name n} $count {
+        if {$n > $most} { set most $n; set bottom [$block findInst $name] }
+    }
+    if {$bottom eq "NULL" || $most < $n_ungated / 2} {
+        puts "Register tree: no single-load buffer above most ungated registers ($most of $n_ungated)"
+        break
+    }
+    set in_net  [[$bottom findITerm A] getNet]
+    set out_net [[$bottom findITerm Y] getNet]
+    set delay [expr {[get_property [get_pins "[$bottom getName]/Y"] arrival_max_rise] - \
+                     [get_property [get_pins "[$bottom getName]/A"] arrival_max_rise]}]
+    puts [format "Register tree: ungated median %.1f ps (%d), gated median %.1f ps (%d), next chain buffer %s %.1f ps" \
+        $ungated_med $n_ungated $gated_med $n_gated [$bottom getName] $delay]
+    if {$ungated_med - $gated_med <= $delay / 2.0} {
+        break
+    }
+    foreach it [$out_net getITerms] {
+        if {[$it isInputSignal]} {
+            $it disconnect
+            $it connect $in_net
+        }
+    }
+    [$bottom findITerm A] disconnect
+    odb::dbInst_destroy $bottom
+    odb::dbNet_destroy $out_net
+    incr trimmed
+    estimate_parasitics -placement
+}
+puts "Register tree: $trimmed chain buffers removed"
+detailed_placement
+
 write_db $out_dir/4_1_tree.odb
 
 # ==================================================================
@@ -218,8 +350,36 @@ global_connect
 # ran 240 iterations for 1.8 ps, in run r15 35 iterations for 1.9 ps. The
 # swap of the most critical cells to faster threshold voltages still
 # runs after the main phase.
+# The clock tree's cells are kept out of the setup repair. In run r17 the
+# repair's swap of critical cells to the fastest threshold voltage took 31
+# buffers of the gated tree (among them clkbuf_0_clk, the gated tree's
+# root buffer) to SLVT, against the tree's LVT-only rule, and brought the
+# gated registers about 40 ps ahead of the ungated ones. With the cells
+# kept out (trial T of run r18) the stage ended with 374 failing
+# endpoints and -7.7 ns against r17's 548 and -16.7 ns.
+set hfe_clock_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        lappend hfe_clock_cells $inst
+    } elseif {[string match BUF* $master]} {
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend hfe_clock_cells $inst
+        }
+    }
+}
+# (the database flag that set_dont_touch sets; names with brackets are
+# not found by get_cells)
+foreach inst $hfe_clock_cells {
+    $inst setDoNotTouch 1
+}
+puts "Clock cells kept out of the setup repair: [llength $hfe_clock_cells]"
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 10 -max_passes 10 -skip_last_gasp -verbose
+foreach inst $hfe_clock_cells {
+    $inst setDoNotTouch 0
+}
 detailed_placement
 
 # Hold repair with propagated clocks, at both corners. Inputs are timed

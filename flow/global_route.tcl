@@ -47,12 +47,40 @@ global_route -congestion_iterations 100 \
 # in run r12 six pins on SRAM read muxes reached 424 ps against the
 # 320 ps limit, so the repair keeps a fifth of the slew limit back.
 # Setup is repaired on the routed estimates, on the worst tenth of the
-# failing endpoints as after the tree, and hold after it.
+# failing endpoints as after the tree, and hold after it. As after the
+# tree, the setup repair has no iteration cap (its exit can stop
+# OpenROAD with an internal error), skips the last-gasp phase (in run
+# r15 the main phase ended before iteration 300 and the last gasp ran
+# to the cap), and leaves the clock tree's cells alone.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300 -verbose
+set block [ord::get_db_block]
+# The clock tree's cells are kept out of the repair as after the tree
+# (see flow/cts.tcl).
+set hfe_clock_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        lappend hfe_clock_cells $inst
+    } elseif {[string match BUF* $master]} {
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend hfe_clock_cells $inst
+        }
+    }
+}
+# (the database flag that set_dont_touch sets; names with brackets are
+# not found by get_cells)
+foreach inst $hfe_clock_cells {
+    $inst setDoNotTouch 1
+}
+puts "Clock cells kept out of the setup repair: [llength $hfe_clock_cells]"
+repair_timing -setup -repair_tns 10 -max_passes 10 -skip_last_gasp -verbose
+foreach inst $hfe_clock_cells {
+    $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 10 -verbose
 
 # The repair buffers can leave a cell that the default search window
