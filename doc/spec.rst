@@ -774,6 +774,15 @@ the bottom of that chain while the ungated registers' median arrival
 stays above the gated registers' median by more than half a buffer
 delay (one buffer, 22 ps, on run r17's tree).
 
+The R3 loop is given one planned skew. The copies of the gates whose
+enables wait for the header's re-pass decision (R3 beat, context,
+control and class) and of the pass state's gate launch into each
+other's enables, so their clock pins are put on one arrival, the latest
+among them, with LVT buffers on the earlier copies' clock pins. This
+moves their registers later than the other gated registers by up to
+the spread it removes (47 ps on run r17's tree), which the paths into
+the R3 window and pass registers gain and the paths out of them pay.
+
 The nine SRAM clock pins (25 fF each) are taken off the net while the
 tree is built, since the tree builder would otherwise give them a
 separate, earlier tree. Each is then driven by a BUFx8 beside the pin

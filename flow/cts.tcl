@@ -311,6 +311,78 @@ while {1} {
 puts "Register tree: $trimmed chain buffers removed"
 detailed_placement
 
+# ==================================================================
+# R3 gate copies on one clock arrival
+# ==================================================================
+
+# The copies of the gates whose enables wait for the header's re-pass
+# decision (R3 beat, context, control and class) and of the pass state's
+# gate are put on the latest clock arrival among them, so that a path
+# from the registers below one copy to the enable of another does not
+# pay the difference of their clock pins (41 ps on run r17's worst
+# gate path). Each earlier copy gets LVT buffers on its clock pin, one
+# at a time, while it is short of the target by more than half of what
+# its last buffer added. In trial T3 of run r18 the 16 copies went from
+# 340.9-387.6 to 374.0-394.9 ps with 14 buffers, and after the stage's
+# repair setup was -91.0 ps with 293 failing endpoints (-5.7 ns) against
+# -95.1 ps, 353 and -7.0 ns without it (trial T2).
+set r3_prefixes {u_merge.u_cg_beat.u_icg u_merge.u_cg_ctx.u_icg u_merge.u_cg_ctl.u_icg u_header.u_cg_class.u_icg u_header.u_cg_pass.u_icg}
+set r3_copies {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach p $r3_prefixes {
+        if {$name eq $p || [string match ${p}_* $name]} { lappend r3_copies $inst }
+    }
+}
+proc hfe_ck_arrival {inst} {
+    return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+estimate_parasitics -placement
+set target 0.0
+foreach inst $r3_copies {
+    set target [expr {max($target, [hfe_ck_arrival $inst])}]
+}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added 0
+set step [dict create]
+foreach inst $r3_copies {
+    puts [format "R3 gate copy: %s clock %.1f ps before" [$inst getName] [hfe_ck_arrival $inst]]
+    dict set step [$inst getName] 25.0
+}
+# one buffer at a time on each copy still short of the target by more
+# than half the delay that its last buffer added
+for {set round 0} {$round < 6} {incr round} {
+    set before [dict create]
+    foreach inst $r3_copies {
+        set a [hfe_ck_arrival $inst]
+        if {$target - $a <= [dict get $step [$inst getName]] / 2.0} { continue }
+        dict set before [$inst getName] $a
+        set ck [$inst findITerm CLK]
+        set box [$inst getBBox]
+        set net_in [$ck getNet]
+        set buf [odb::dbInst_create $block $delay_master "clkbuf_r3_$added"]
+        set net [odb::dbNet_create $block "clknet_r3_$added"]
+        $net setSigType CLOCK
+        $ck disconnect
+        [$buf findITerm A] connect $net_in
+        [$buf findITerm Y] connect $net
+        $ck connect $net
+        $buf setLocation [$box xMin] [$box yMin]
+        $buf setPlacementStatus PLACED
+        incr added
+    }
+    if {[dict size $before] == 0} { break }
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {name a} $before {
+        dict set step $name [expr {[hfe_ck_arrival [$block findInst $name]] - $a}]
+    }
+}
+foreach inst $r3_copies {
+    puts [format "R3 gate copy: %s clock %.1f ps against %.1f" [$inst getName] [hfe_ck_arrival $inst] $target]
+}
+puts "R3 gate copies: $added buffers added"
+
 write_db $out_dir/4_1_tree.odb
 
 # ==================================================================
