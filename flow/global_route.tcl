@@ -47,11 +47,13 @@ global_route -congestion_iterations 100 \
 # in run r12 six pins on SRAM read muxes reached 424 ps against the
 # 320 ps limit, so the repair keeps a fifth of the slew limit back.
 # Setup is repaired on the routed estimates, on the worst tenth of the
-# failing endpoints as after the tree, and hold after it. As after the
-# tree, the setup repair has no iteration cap (its exit can stop
-# OpenROAD with an internal error), skips the last-gasp phase (in run
-# r15 the main phase ended before iteration 300 and the last gasp ran
-# to the cap), and leaves the clock tree's cells alone.
+# failing endpoints as after the tree, and hold after it. The setup
+# repair keeps its cap of 300 iterations here: without it (trial T of
+# run r18) the main phase was still running at iteration 550, where
+# run r17's capped repair ended at 362. The cap's exit stopped OpenROAD
+# with an internal error once at the tree stage (trial H of run r16),
+# never at this stage (runs r15 and r17). The clock tree's cells are left
+# alone, as after the tree.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
@@ -77,7 +79,7 @@ foreach inst $hfe_clock_cells {
     $inst setDoNotTouch 1
 }
 puts "Clock cells kept out of the setup repair: [llength $hfe_clock_cells]"
-repair_timing -setup -repair_tns 10 -max_passes 10 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300 -verbose
 foreach inst $hfe_clock_cells {
     $inst setDoNotTouch 0
 }
