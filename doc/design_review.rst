@@ -123,8 +123,8 @@ run is in the README.
 
 Run r13's record, scripts and layout picture were reviewed after the run
 for the closure work and for the hand-off. The findings are numbered
-R13-1 to R13-6 for closure and H-1 and H-2 for the hand-off; T-1 was
-found afterwards by the analysis of a trial. The covering trials are
+R13-1 to R13-6 for closure and H-1 and H-2 for the hand-off; T-1 and
+T-2 were found afterwards by the analysis of trials. The covering trials are
 those of run r14 unless the column says otherwise.
 
 .. list-table:: Table 3. Review of run r13
@@ -139,12 +139,12 @@ those of run r14 unless the column says otherwise.
      - serious
      - the enables of the R3 clock gates (merge ``u_cg_ctl``, ``u_cg_beat``, ``u_cg_ctx``, header ``u_cg_class``) wait for the header's re-pass decision of the same cycle and miss setup at the gate's early clock pin (-134.5 ps at SS)
      - open. The third RTL change (gates on ``advance_back``, hold muxes on ``r3_repass``) was proven equivalent and then withdrawn: 715 hold muxes made the R3 window registers the worst class. The re-pass decision must move a stage earlier
-     - ``make equiv`` (12,980 register pairs proven against run r13's RTL), its faulty copy, ``make gate-enables`` (fails on the current RTL, listing the four gates), trials s5rtl and s5int; an independent review of the change from the specification and the change alone (no functional finding, timing gain unproven; lock-step RTL compare of four bench tests with no mismatch)
+     - ``make equiv`` (12,980 register pairs proven against run r13's RTL), its faulty copy, ``make gate-enables`` (fails on the current RTL, listing the four gates), trials s5rtl and s5int; an independent review of the change from the specification and the change alone (no functional finding, timing gain unproven; lock-step RTL compare of four bench tests with no mismatch); run r17 (RTL change 4: the class is still the worst at sign-off, -81.8 ps on 20 endpoints); trials M4 and T3 of run r18 (small copies cut the gate lead to about 50 ps without moving the class; copies on one clock arrival: -95.1 to -91.0 ps after the tree)
    * - R13-2
      - serious
      - 347 ps of insertion delay and 89 ps of skew at SS, paid through the timing derates on every path
      - targets with their derivation (specification 10.5, table 14) and ``make check-clock-tree`` at SS, TT and FF; trials of gate clusters, tree scope and insertion-delay balancing
-     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps and gate lead 103.5, 77.8 and 63.7 ps at SS, TT and FF: fails) and on its faulty copy (fails); trials A to D; run r15's final database (skew 91.7, 66.5 and 54.4 ps, gate lead 114.3, 84.5 and 67.7 ps: fails, listed in the open items); trials M and H of run r16
+     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps and gate lead 103.5, 77.8 and 63.7 ps at SS, TT and FF: fails) and on its faulty copy (fails); trials A to D; run r15's final database (skew 91.7, 66.5 and 54.4 ps, gate lead 114.3, 84.5 and 67.7 ps: fails, listed in the open items); trials M and H of run r16; run r17's final database (skew 116.6, 79.5 and 61.3 ps, gate lead 111.5, 83.2 and 67.5 ps: fails); trials T, T2 and T3 of run r18 (finding T-2)
    * - R13-3
      - serious
      - gate copies made after stitching put neighbours in a chain on leaves up to 63 ps apart; the hold repair reported 313 buffers while the database gained 8,941
@@ -164,12 +164,17 @@ those of run r14 unless the column says otherwise.
      - minor
      - the port registers were within 44.5 ps of the mean clock arrival at SS against 45.45 ps
      - the figure is given in each run record that extracts a new tree
-     - r13 record (44.5 ps); run r15: 41.9 ps at SS
+     - r13 record (44.5 ps); run r15: 41.9 ps at SS; run r17: 63.7 ps at SS, over the limit (``hfe:clocks`` in the open items), the reset synchronizer's flops on a late ungated leaf
    * - T-1
      - serious
      - found by trial analysis of run r16, not by the review: with ideal clocks the placed database missed setup on the header's pass state (``u_header.len_hot``, -82.9 ps, 80 endpoints), on the path from the R2 context hit through the flow compare's priority select and a decode of the first length byte after it
      - RTL change 4 (``da8a11b``): the entering slot's fields are an AND-OR of the flow-compare sources (at most one select is high) and each source's first length byte is decoded ahead of the select; no register changed
      - ``make equiv`` against r13's RTL (12,980 pairs proven, 0 unproven); sign-off's function checks (bench, coverage, mutants), the reset simulation and the placed and early checks on the changed RTL; trial H of run r16 (placement +0.1 ps with no failing endpoint; -101.6 ps after 300 iterations of the tree stage's repair, where OpenROAD stopped on an internal error; trial H2 reran the repair without the iteration cap)
+   * - T-2
+     - serious
+     - found by trial analysis of run r17's tree stage, not by the review: the setup repair's swap of critical cells to SLVT took 31 cells of the gated clock tree (its root buffer among them), and the ungated registers' delay chain left them 21.9 ps behind the gated ones; the data classes missed by about 80 ps on paths from ungated control registers into gated ones
+     - the tree's cells are kept out of the setup repairs after the tree and after global routing; the register tree's chain is trimmed to the gated registers' median after the SRAM clock step (``856b77d``, specification section 10.5)
+     - trials T and T2 of run r18 (after the tree stage: failing endpoints 548 to 353, total -16.7 to -7.0 ns, no SLVT clock cell, 252 fewer hold buffers; the R3 gate enables stay at -95 ps); not yet in a complete run
    * - H-1
      - moderate
      - the mode SDC views source an installed file of the sign-off tool

@@ -16,21 +16,27 @@ two copies, and neither holds an instance-specific value. Its function is
 given in the Ozieri-HFE header field extractor specification and its ports
 in the Ozieri-HFE interface document.
 
-The block is **not signed off**. The latest complete run is r15 (main's
-flow at commit ``2037068``). Its verdict was SIGNOFF OPEN: setup at the
-slow corner (SS) in the functional mode misses by 124.0 ps, and every
-other sign-off check passes; the project's clock tree check fails on
-skew and gate lead. r15 built every view of section 11 from its own
-final database, and every view check passed there and failed on its
-faulty copies. Section 12 lists what is open. The figures in these notes
-are still those of the previous complete run, r13 (recorded at commit
-``afc4db0``, every stage script that of commit ``ec2d7db``), unless they
-name another run; r15's are in its record (``runs/r15_main_flow_signoff.rst``).
-Between the two runs the outline, pin positions, power grid and chain
-lengths are the same, and the reserved tracks are free in both; the
-order of flops within the chains, the cell count, wire (8,847 um on M7
-in r15), IR drop, power and clock figures differ, by the amounts in
-that record.
+The block is **not signed off**. The latest complete run is r17 (main's
+flow at commit ``a8cea46``, with RTL change 4). Its verdict was SIGNOFF
+FAIL: setup at the slow corner (SS) in the functional mode misses by
+81.8 ps, hold at FF misses by 0.56 ps on one endpoint, and the clocks
+check fails on the port registers' spread (63.7 ps against 45.45 at SS)
+and on one clock pin's slew at TT; every other sign-off check passes.
+The project's clock tree check fails on skew and gate lead, and its
+Liberty model check misses by 0.40 ps on the ``scan_out[2]`` setup arc.
+r17 built every view of section 11 from its own final database; the
+SDC views and the hand-off check passed there, and each faulty copy
+failed. Section 12 lists what is open. The figures in these notes are
+still those of run r13 (recorded at commit ``afc4db0``, every stage
+script that of commit ``ec2d7db``), unless they name another run; r15's
+and r17's are in their records (``runs/r15_main_flow_signoff.rst``,
+``runs/r17_rtl_change4_signoff.rst``). Between those runs the outline,
+pin positions, power grid and chain lengths are the same, and the
+reserved tracks are free in each; the order of flops within the chains,
+the cell count, wire (6,459 um on M7 in r17), IR drop, power and clock
+figures differ, by the amounts in those records. The port budgets of
+the integration SDC rest on the port registers' spread, which r17
+misses.
 
 2. Outline and orientation
 ==========================

@@ -37,6 +37,8 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r14    global route     3          -141.6      -41.8        -0.3      0         --      70,272 / --       ``r14_tree_and_repair_trials.rst``
    r15    sign-off         3          -124.0      -24.1        +4.0      0         0       70,272 / 10,439   ``r15_main_flow_signoff.rst``
    r16    clock tree       3          -122.3      -31.8        +8.3      --        --      69,504 / --       ``r16_buffering_and_gate_trials.rst``
+   r17    sign-off         3          -81.8       -6.55        -0.6      0         0       71,949 / 10,547   ``r17_rtl_change4_signoff.rst``
+   r18    clock tree       3          -91.0       -5.7         +9.0      --        --      70,574 / --       ``r18_clock_tree_trials.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -88,3 +90,17 @@ OpenROAD stopped on an internal error. Its row gives trial M after its
 tree stage, the last trial stage that ended. Only change 4 is in main
 (``da8a11b``).
 
+r17 is the fourth complete ``make signoff`` run, the first with RTL
+change 4 (commit ``a8cea46``); its stages through detailed placement are
+trial H's databases of the same inputs. Its figures are sign-off's
+(hold at FF, the worst corner); ``signoff.csv`` and ``final.png`` are
+r17's.
+
+r18 is a set of trials beside r17 on r17's placed database, judged
+after the tree stage: the clock cells kept out of the setup repair (T),
+the ungated registers' delay chain trimmed (T2), the R3 gate copies put
+on one clock arrival (T3), small R3 gate copies (M4, T4), and a
+global-route stage without its iteration cap. Its row gives trial T3
+after its tree stage (placement parasitics, hold at FF by the stage's
+own report). T, T2 and T3 are in main (``856b77d``, ``61cfb4c``,
+``484e057``).
