@@ -23,7 +23,8 @@ FAIL: setup at the slow corner (SS) in the functional mode misses by
 check fails on the port registers' spread (63.7 ps against 45.45 at SS)
 and on one clock pin's slew at TT; every other sign-off check passes.
 The project's clock tree check fails on skew and gate lead, and its
-Liberty model check misses by 0.40 ps on the ``scan_out[2]`` setup arc.
+Liberty model check misses by up to 0.48 ps on the ``scan_out[2]`` setup
+arc.
 r17 built every view of section 11 from its own final database; the
 SDC views and the hand-off check passed there, and each faulty copy
 failed. Section 12 lists what is open. The figures in these notes are

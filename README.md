@@ -17,10 +17,14 @@ logic in blue, pins in red).
 
 ## Status
 
-The design is **not signed off**: setup at the slow corner in the
-functional mode is open, and the project's clock tree check fails on
-skew and gate lead. Every other check passes. Release 1.0 is not
-declared, since it rests on a SIGNOFF PASS run.
+The design is **not signed off**. In the latest complete run (r17)
+setup at the slow corner in the functional mode is open, hold at the
+fast corner misses by 0.56 ps on one endpoint, sign-off's clocks check
+fails on the port registers' spread and one clock pin's slew, the
+project's clock tree check fails on skew, gate lead and four SRAM
+clock arrivals, and the project's Liberty model check misses on one
+arc. Every other check passes. Release 1.0 is not declared, since it
+rests on a SIGNOFF PASS run.
 
 Run r17 is the latest complete `make signoff` run: main at commit
 `a8cea46` (RTL change 4, and the tree stage's setup repair without its
@@ -46,8 +50,8 @@ and -6.55 ns against -24.09, but three checks that passed in r15 now
 miss by a little: hold at FF by 0.56 ps on one endpoint, and the clocks
 check on the port registers' spread (63.7 ps against 45.45, the reset
 synchronizer's flops on a late leaf) and on one clock pin's slew at TT
-(70.8 ps against 60); the project's Liberty model check misses by 0.40
-ps on one arc (`views-model` in `signoff/pending`).
+(70.8 ps against 60); the project's Liberty model check misses by up
+to 0.48 ps on one arc (`views-model` in `signoff/pending`).
 
 Since r17, main has changed in three flow commits, judged after the
 tree stage in the trials of run r18 (`runs/r18_clock_tree_trials.rst`)
