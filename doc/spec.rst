@@ -763,7 +763,9 @@ ports with LVT buffers (BUFx4, BUFx8 and BUFx12), the clock wire
 estimated from M5.
 
 The tree's cells stay as built: the setup repairs after the tree and
-after global routing leave every clock buffer and gate copy alone. In
+after global routing leave every clock buffer and gate copy alone, and
+the timing ECO (section 10.6) leaves the buffers alone and swaps only
+the gate copies whose enables fail setup. In
 run r17 the tree stage's repair had swapped 31 buffers near the root of
 the gated tree to SLVT, which brought the gated registers about 40 ps
 ahead of the ungated ones, and the worst paths ran from ungated control
@@ -773,6 +775,13 @@ buffers; once the SRAM clock buffers are placed, buffers are taken off
 the bottom of that chain while the ungated registers' median arrival
 stays above the gated registers' median by more than half a buffer
 delay (one buffer, 22 ps, on run r17's tree).
+
+The tree builder can leave a register on a trunk net, one that drives
+leaf buffers: on run r19's tree the first stages of the reset and ring
+request synchronizers sat on trunk nets of the ungated tree, 68 um from
+the trunk buffer (in run r17 the reset synchronizer's clock pin had
+70.8 ps of slew at TT). Such a register is moved to the nearest leaf net
+below the same port or clock gate.
 
 The R3 loop is given one planned skew. The copies of the gates whose
 enables wait for the header's re-pass decision (R3 beat, context,
@@ -807,3 +816,21 @@ r13 had to spare to the side that was short.
 
 ``scripts/check_clock_tree.tcl`` measures each figure of tables 14 and 15
 on the final database at SS, TT and FF (``make check-clock-tree``).
+
+10.6 Timing ECO
+---------------
+
+The routed database gets one more setup repair on its own extracted
+wires before the final stage (``flow/eco.tcl``). It changes only the
+threshold flavour of cells, since the kit's LVT, RVT and SLVT views of a
+cell share its outline and pin shapes, so no wire is touched and nothing
+is routed again. Sequential cells are mapped and placed in LVT. At this
+stage the launching registers of the failing endpoints' worst paths, and
+then their capturing registers and clock gate copies, take SLVT, each
+set only where the total negative slack improves and hold gets no
+worse: a faster clock-to-output, and a shorter setup for the registers
+and the gates' enables. An SLVT gate copy also passes the clock a few
+picoseconds sooner to its registers. The repair then swaps
+combinational cells over every failing endpoint, leaving the clock
+tree's buffers alone. The stage checks that every change is a flavour
+swap of the same cell.

@@ -180,6 +180,104 @@ foreach entry $macro_buffers {
 }
 
 # ==================================================================
+# Registers left on trunk nets
+# ==================================================================
+
+# The tree builder left the first stages of two synchronizers
+# (u_core_reset.u_sync.first_stage and u_ring_cdc.req_sync) on trunk
+# nets of the ungated tree, each net driving six to eight leaf buffers
+# and the flop 68 um from its driver in run r19's tree. In run r17 the
+# reset synchronizer's clock pin had 70.8 ps of slew at TT, over the
+# 60 ps limit. Each register on a net that also drives two or more
+# buffers is moved to the nearest leaf net of the same tree (below the
+# same port or clock gate), one whose buffer drives registers and no
+# buffer.
+proc hfe_net_loads {net} {
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} { continue }
+        set name [$master getName]
+        if {[string match BUF* $name]} {
+            # the tree builder's dummy loads drive nothing
+            set out [[$iterm getInst] findITerm Y]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                incr buffers
+            }
+        } elseif {[$master isSequential] && ![string match ICG* $name]} {
+            lappend registers $iterm
+        }
+    }
+    return [list $buffers $registers]
+}
+# The root of a clock net: the port or clock gate above its buffers.
+proc hfe_tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return "port [$bterm getName]"
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return "" }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return "gate [$driver getName]"
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+set leaf_nets {}
+set stray {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    lassign [hfe_net_loads $net] buffers registers
+    if {$buffers == 0 && [llength $registers] > 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                if {[string match BUF* [[$driver getMaster] getName]]} {
+                    lappend leaf_nets [list $net [$driver getLocation] [hfe_tree_root $net]]
+                }
+            }
+        }
+    } elseif {$buffers >= 2} {
+        foreach iterm $registers {
+            lappend stray $iterm
+        }
+    }
+}
+foreach iterm $stray {
+    lassign [[$iterm getInst] getLocation] x y
+    set root [hfe_tree_root [$iterm getNet]]
+    set best ""
+    set best_distance 0
+    foreach entry $leaf_nets {
+        lassign $entry net location leaf_root
+        if {$leaf_root ne $root || $root eq ""} { continue }
+        lassign $location bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "Trunk register: no leaf net for [[$iterm getInst] getName]"
+        continue
+    }
+    set from [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "Trunk register: %s from %s to %s, %.1f um from its buffer" \
+        [[$iterm getInst] getName] $from [$best getName] [um $best_distance]]
+}
+
+# ==================================================================
 # Register tree delay chain
 # ==================================================================
 

@@ -1,11 +1,25 @@
 # ==================================================================
-# eco.tcl   Timing repair on the routed database
+# eco.tcl   Metal-free timing ECO on the routed database
 # ==================================================================
+#
+# The routed wires are extracted, and setup is repaired on them over
+# every failing endpoint by threshold-voltage swaps alone. A swap
+# between the LVT, RVT and SLVT flavours of a cell keeps its outline and
+# pin shapes (the kit's LEFs differ only in the implant layers of the
+# obstruction), so the routed wires stay valid and nothing is routed
+# again. Buffers and resizes are left out: in trial E of run r14 the
+# detailed router, started on the routed database in a fresh session,
+# took hours for the changed nets, and in trial E2 of run r20 it spent
+# more than ten minutes on one tenth of its first iteration for 34 nets.
+#
+# The clock tree's buffers stay as built. The registers and gate copies
+# at the ends of failing paths may take SLVT here; every other
+# sequential cell stays LVT, as placed.
 
 set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out_dir  [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "$build/pnr"}]
 set reports  $out_dir/reports
-set_thread_count [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : 8}]
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 file mkdir $reports
 
 set ::hfe_corners {slow fast}
@@ -27,19 +41,19 @@ set block [ord::get_db_block]
 # same parasitics serve both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out_dir/5_3_eco_before.spef
+write_spef $out_dir/5_3_eco.spef
 foreach corner $::hfe_corners {
-    read_spef -corner $corner $out_dir/5_3_eco_before.spef
+    read_spef -corner $corner $out_dir/5_3_eco.spef
 }
+set_case_analysis 0 [get_ports scan_en]
 
 file delete $reports/eco_timing.txt
 proc eco_report {label} {
     global reports
-    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-    set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
-    set tns   [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-    set line [format "ECO %-6s setup %.1f ps, total %.1f ps, hold %.1f ps, failing endpoints %d" \
-        $label $setup $tns $hold [sta::endpoint_violation_count max]]
+    set line [format "ECO %-6s setup %.1f ps, total %.1f ps, failing endpoints %d; hold %.2f ps, failing endpoints %d" \
+        $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [sta::endpoint_violation_count max] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+        [sta::endpoint_violation_count min]]
     puts $line
     set channel [open $reports/eco_timing.txt a]
     puts $channel $line
@@ -48,97 +62,157 @@ proc eco_report {label} {
 eco_report before
 
 # ==================================================================
-# Repair
+# Threshold-voltage swaps
 # ==================================================================
 
-# Every cell that the repair does not touch is locked, so detailed
-# placement moves only new and resized cells. The masters and
-# connections before the repair are kept to find the nets to reroute.
-set locked {}
 set master_of [dict create]
 foreach inst [$block getInsts] {
     dict set master_of [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
 }
 
+# The global router's callbacks stay open around the swaps (without
+# them a swap stopped OpenROAD in trial E1 of run r20). The swaps move
+# no pin, so the guides do not change.
 global_route -start_incremental
 
-# scan_en's case value is lifted for the electrical repair, as in the
-# earlier stages. Setup is repaired over every failing endpoint; hold
-# keeps its margin from global routing.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-eco_report repair
-
-if {[catch {detailed_placement} message]} {
-    puts "detailed_placement failed ($message), trying a wider window"
-    detailed_placement -max_displacement {2000 400}
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Each net on a new or resized cell loses its wires, so the router
-# connects it again from its new pins.
-set changed 0
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $master_of $name] && [dict get $master_of $name] eq [[$inst getMaster] getName]} {
-        continue
+# Registers and gate copies at the ends of failing paths: the launching
+# registers of every failing endpoint's worst path take SLVT for their
+# clock-to-output, then the capturing registers and gate copies for
+# their setup time. Each set is kept only if the total negative slack
+# improves and hold is no worse. In trial F of run r20 on run r17's
+# routed database the two sets took setup from -81.8 to -69.1 ps and
+# the failing endpoints from 305 to 188.
+proc slvt_master {master} {
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} name]} {
+        return NULL
     }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return [[ord::get_db] findMaster $name]
+}
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+set launch [dict create]
+set capture [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach {key set_name} {startpoint launch endpoint capture} {
+        set pin [get_property $path $key]
+        set name [get_full_name $pin]
+        set cut [string last / $name]
+        if {$cut < 0} {
             continue
         }
-        dict set rerouted [$net getName] $net
+        set inst [find_inst [string range $name 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH|DFFHQN|ICG)} $master] && [slvt_master $master] ne "NULL"} {
+            dict set $set_name [$inst getName] $inst
+        }
     }
 }
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+foreach {set_name label} {launch "launching registers" capture "capturing registers and gate copies"} {
+    set insts [dict values [set $set_name]]
+    set tns  [sta::total_negative_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set old {}
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set new [slvt_master [$master getName]]
+        if {$new eq "NULL"} {
+            continue
+        }
+        lappend old [list $inst $master]
+        $inst swapMaster $new
+    }
+    set tns_after  [sta::total_negative_slack_cmd max]
+    set hold_after [sta::worst_slack_cmd min]
+    if {$tns_after > $tns && $hold_after >= $hold} {
+        puts [format "ECO: %d %s to SLVT, total %.1f -> %.1f ps, hold %.2f -> %.2f ps" \
+            [llength $old] $label [expr {$tns * 1e12}] [expr {$tns_after * 1e12}] \
+            [expr {$hold * 1e12}] [expr {$hold_after * 1e12}]]
+    } else {
+        foreach entry $old {
+            lassign $entry inst master
+            $inst swapMaster $master
+        }
+        puts [format "ECO: %d %s left in LVT (total %.1f -> %.1f ps, hold %.2f -> %.2f ps)" \
+            [llength $old] $label [expr {$tns * 1e12}] [expr {$tns_after * 1e12}] \
+            [expr {$hold * 1e12}] [expr {$hold_after * 1e12}]]
     }
 }
-puts "ECO: $changed new or resized cells, [dict size $rerouted] nets to route again"
+eco_report seq
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-global_connect
+# The clock tree's buffers and gate copies stay out of the repair (a
+# dont_touch instance keeps its master).
+set clock_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        lappend clock_cells $inst
+    } elseif {[string match BUF* $master]} {
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend clock_cells $inst
+        }
+    }
+}
+foreach inst $clock_cells {
+    $inst setDoNotTouch 1
+}
+puts "Clock cells kept out of the repair: [llength $clock_cells]"
+repair_timing -setup -sequence vt_swap -phases LEGACY -repair_tns 100 -max_passes 10 \
+    -skip_last_gasp -verbose
+global_route -end_incremental
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+}
+eco_report after
 
-# ==================================================================
-# Detailed routing of the changed nets
-# ==================================================================
+# Every instance is still there with the same cell in another flavour,
+# and no instance was added.
+proc base_cell {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return $base
+}
+set swapped 0
+set wrong {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $master_of $name]} {
+        lappend wrong "$name added ($master)"
+        continue
+    }
+    set before [dict get $master_of $name]
+    if {$before eq $master} {
+        continue
+    }
+    if {[base_cell $before] ne [base_cell $master]} {
+        lappend wrong "$name $before -> $master"
+        continue
+    }
+    incr swapped
+}
+if {[llength $wrong] > 0 || [llength [$block getInsts]] != [dict size $master_of]} {
+    puts "ECO: [llength $wrong] changes other than threshold-voltage swaps, instances [dict size $master_of] -> [llength [$block getInsts]]"
+    foreach line [lrange $wrong 0 19] {
+        puts "  $line"
+    }
+    exit 1
+}
+puts "ECO: $swapped threshold-voltage swaps, no other change"
+set channel [open $reports/eco_timing.txt a]
+puts $channel "ECO: $swapped threshold-voltage swaps, no other change"
+close $channel
 
-set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-    -output_drc $reports/eco_route_drc.rpt \
-    -droute_end_iter $end_iter \
-    -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
-
-check_placement -verbose -report_file_name $reports/eco_check.txt
 write_db $out_dir/5_3_eco.odb
 hfe_count_cells eco $reports/eco_cells.txt
 
-# ==================================================================
-# Timing after the ECO
-# ==================================================================
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out_dir/5_3_eco.spef
-foreach corner $::hfe_corners {
-    read_spef -corner $corner $out_dir/5_3_eco.spef
-}
-eco_report after
 tee -quiet -append -file $reports/eco_timing.txt \
     {report_checks -path_delay max -group_path_count 10 -format end -digits 1}
 tee -quiet -append -file $reports/eco_timing.txt \

@@ -77,16 +77,14 @@ route: global-route
 	@echo "droute_end_iter $(DRT_END_ITER) threads $(DRT_THREADS)" > $(PNR)/route_settings.txt
 	$(call pnr_stage,5_2_route,flow/detail_route.tcl,flow/detail_route.tcl flow/platform.tcl $(PNR)/5_1_grt.stamp $(PNR)/route_settings.txt)
 
-final: route
-	$(call pnr_stage,6_final,flow/final.tcl,flow/final.tcl flow/platform.tcl $(PNR)/5_2_route.stamp)
-	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/final_shapes.txt $(PNR)/reports/final.png
-
-# Setup and hold repaired once more on the extracted wires of the routed
-# database, and the changed nets routed again. The stage is not in the
-# chain to the final database: its detailed routing from a fresh session
-# has not yet been seen to finish clean (trial E of run r14).
+# Setup repaired once more on the extracted wires of the routed
+# database, by threshold-voltage swaps that keep every wire in place.
 eco: route
-	$(call pnr_stage,5_3_eco,flow/eco.tcl,flow/eco.tcl flow/platform.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/5_2_route.stamp $(PNR)/route_settings.txt)
+	$(call pnr_stage,5_3_eco,flow/eco.tcl,flow/eco.tcl flow/platform.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/5_2_route.stamp)
+
+final: eco
+	$(call pnr_stage,6_final,flow/final.tcl,flow/final.tcl flow/platform.tcl $(PNR)/5_3_eco.stamp)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/final_shapes.txt $(PNR)/reports/final.png
 
 # ==================================================================
 # GDS

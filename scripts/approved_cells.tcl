@@ -528,10 +528,10 @@ set rule_names {
     flavour    "SRAM threshold flavour"
     drive      "drive strength not a whole number"
     aoi        "AOI or OAI with a group of three inputs"
-    seq_vt     "sequential cell not LVT"
+    seq_vt     "sequential cell neither LVT nor SLVT"
     async      "flop with asynchronous set or reset"
     scan_twin  "flop without a scan twin"
-    icg        "clock gate other than LVT ICGx1 to ICGx4"
+    icg        "clock gate other than LVT or SLVT ICGx1 to ICGx4"
     layout     "no layout in the LEF"
 }
 set counts {}
@@ -576,7 +576,10 @@ dict for {cell data} $cells {
             remove $cell aoi
         }
     }
-    if {$sequential ne "" && $flavour ne "LVT"} {
+    # Sequential cells are mapped and placed in LVT; the ECO stage may
+    # swap the registers and gate copies at the ends of failing paths to
+    # SLVT (flow/eco.tcl). RVT keeps them out.
+    if {$sequential ne "" && $flavour ni {LVT SLVT}} {
         remove $cell seq_vt
     }
     if {$clear} {
@@ -590,7 +593,7 @@ dict for {cell data} $cells {
     }
     if {$icg} {
         lassign [drive $cell] number tail
-        if {$flavour ne "LVT" || $number < 1 || $number > 4 || $tail ne "" || [fractional $cell]} {
+        if {$flavour ni {LVT SLVT} || $number < 1 || $number > 4 || $tail ne "" || [fractional $cell]} {
             remove $cell icg
         }
     }

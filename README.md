@@ -179,7 +179,7 @@ cores and the flow the rest.
 | `make gds` | clock tree, global and detailed routing, fillers, final database and GDS (`build/pnr/6_final.gds`) |
 | `make views` | hand-off views in `build/views/`: netlists, SPEF, Liberty at SS, TT and FF, LEF abstract, standalone SDC of each mode, GDS |
 | `make signoff` | everything to GDS, the views, the project's own checks and `signoff run signoff/hfe.toml`; `DRT_END_ITER=N` makes N (counted from 0) the detailed router's last iteration (default 64), `DRT_THREADS` sets the router's threads (default `THREADS`), `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make eco` | setup and hold repair on the extracted wires of the routed database and ECO routing (`build/pnr/5_3_eco.odb`); not yet in the chain to the final database |
+| `make eco` | setup repair on the extracted wires of the routed database by threshold-flavour swaps alone, no wire touched (`build/pnr/5_3_eco.odb`, specification section 10.6); `make signoff` runs it between routing and the final stage |
 | `make check-clock-tree` | insertion delay, skew, gate lead and SRAM clock arrivals of the final database at SS, TT and FF against specification section 10.5 (`make check-clock-tree-bad` shows it failing on a faulty copy) |
 | `make views-check` | standalone SDC views and Liberty models timed against the flat block, and the hand-off check of approved cells and reserved M7 tracks on the final database, netlist and abstract (`make views-check-bad` shows each failing on its faulty input) |
 | `make equiv` | register-paired induction proof of the RTL against a reference commit (`EQUIV_GOLD`); `make equiv-bad` shows it failing on a faulty copy |
