@@ -138,7 +138,7 @@ those of run r14 unless the column says otherwise.
    * - R13-1
      - serious
      - the enables of the R3 clock gates (merge ``u_cg_ctl``, ``u_cg_beat``, ``u_cg_ctx``, header ``u_cg_class``) wait for the header's re-pass decision of the same cycle and miss setup at the gate's early clock pin (-134.5 ps at SS)
-     - open. The third RTL change (gates on ``advance_back``, hold muxes on ``r3_repass``) was proven equivalent and then withdrawn: 715 hold muxes made the R3 window registers the worst class. The re-pass decision must move a stage earlier
+     - open. The third RTL change (gates on ``advance_back``, hold muxes on ``r3_repass``) was proven equivalent and then withdrawn: 715 hold muxes made the R3 window registers the worst class. The re-pass decision must move a stage earlier. Not started; considered after run r17, without a run: two R3 banks taking turns (the waiting slot's registers become the second bank, a registered pointer picks the bank in R3, the late decision only moves the pointer) would take every late enable off the gates without hold muxes, but put a two-way select with a registered select on every window read, the pass loop's own length select among them (``len_hot`` -54.2 ps in r17), and double the R3 window registers; r17's worst sign-off path has 130 ps between the pass state's clock pin and the gate copy's; the ECO's SLVT gate copies take a few picoseconds off the gate's setup and leave that lead (trial F of run r20)
      - ``make equiv`` (12,980 register pairs proven against run r13's RTL), its faulty copy, ``make gate-enables`` (fails on the current RTL, listing the four gates), trials s5rtl and s5int; an independent review of the change from the specification and the change alone (no functional finding, timing gain unproven; lock-step RTL compare of four bench tests with no mismatch); run r17 (RTL change 4: the class is still the worst at sign-off, -81.8 ps on 20 endpoints); trials M4 and T3 of run r18 (small copies cut the gate lead to about 50 ps without moving the class; copies on one clock arrival: -95.1 to -91.0 ps after the tree)
    * - R13-2
      - serious
@@ -158,8 +158,8 @@ those of run r14 unless the column says otherwise.
    * - R13-5
      - moderate
      - setup repaired only on the worst tenth after the tree and never after global routing or on the routed database
-     - setup repair after global routing; ECO stage ``flow/eco.tcl`` (extracted wires, repair of every failing endpoint, ECO routing, ``make eco``), kept out of the chain to the final database until its routing finishes clean
-     - trial E on r13's routed database; trial s5int (repair of every endpoint after the tree did not converge in 95 minutes); trial G of run r16 (repair of every endpoint after global routing no better after 450 iterations)
+     - setup repair after global routing; ECO stage ``flow/eco.tcl`` in the chain to the final database (``2e3fb68``, specification section 10.6): extracted wires, threshold-flavour swaps only (the registers and gate copies at the ends of failing paths to SLVT, then the repair over every failing endpoint), so no wire is touched; no buffer is added, since the detailed router on a routed database in a fresh session worked through the whole die in its first iteration
+     - trial E on r13's routed database; trial s5int (repair of every endpoint after the tree did not converge in 95 minutes); trial G of run r16 (repair of every endpoint after global routing no better after 450 iterations); trials E1, F, E2 and E3 of run r20 on r17's routed database (E1: -81.8 to -72.7 ps, 305 to 104 failing endpoints; F: -69.1 ps, 188; E2's router at 10% of its first iteration after 10 minutes for 34 nets); not yet in a complete run
    * - R13-6
      - minor
      - the port registers were within 44.5 ps of the mean clock arrival at SS against 45.45 ps

@@ -833,4 +833,7 @@ and the gates' enables. An SLVT gate copy also passes the clock a few
 picoseconds sooner to its registers. The repair then swaps
 combinational cells over every failing endpoint, leaving the clock
 tree's buffers alone. The stage checks that every change is a flavour
-swap of the same cell.
+swap of the same cell. The SLVT sequential cells are on the approved
+list but also on the flow's dont-use list, so synthesis and the earlier
+repairs never pick them, and only this stage and the scripts that time
+the final database load their views.

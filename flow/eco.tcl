@@ -13,8 +13,8 @@
 # more than ten minutes on one tenth of its first iteration for 34 nets.
 #
 # The clock tree's buffers stay as built. The registers and gate copies
-# at the ends of failing paths may take SLVT here; every other
-# sequential cell stays LVT, as placed.
+# at the ends of failing paths may take SLVT here, with the views of
+# flow/seq_slvt.tcl; every other sequential cell stays LVT, as placed.
 
 set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out_dir  [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "$build/pnr"}]
@@ -26,6 +26,8 @@ set ::hfe_corners {slow fast}
 source flow/platform.tcl
 source flow/cell_count.tcl
 hfe_read_libs
+source flow/seq_slvt.tcl
+hfe_read_seq_slvt
 read_db $out_dir/5_2_route.odb
 hfe_design_settings
 set ::clock_tree_built 1
@@ -95,54 +97,67 @@ proc find_inst {name} {
     }
     return $inst
 }
-set launch [dict create]
-set capture [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    foreach {key set_name} {startpoint launch endpoint capture} {
-        set pin [get_property $path $key]
-        set name [get_full_name $pin]
-        set cut [string last / $name]
-        if {$cut < 0} {
-            continue
-        }
-        set inst [find_inst [string range $name 0 [expr {$cut - 1}]]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(SDFH|DFFHQN|ICG)} $master] && [slvt_master $master] ne "NULL"} {
-            dict set $set_name [$inst getName] $inst
+# The sets are taken again from the paths that still fail, up to three
+# rounds, while a round swaps something.
+for {set round 1} {$round <= 3} {incr round} {
+    set launch [dict create]
+    set capture [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        foreach {key set_name} {startpoint launch endpoint capture} {
+            set pin [get_property $path $key]
+            set name [get_full_name $pin]
+            set cut [string last / $name]
+            if {$cut < 0} {
+                continue
+            }
+            set inst [find_inst [string range $name 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDFH|DFFHQN|ICG)} $master] && [slvt_master $master] ne "NULL"} {
+                dict set $set_name [$inst getName] $inst
+            }
         }
     }
-}
-foreach {set_name label} {launch "launching registers" capture "capturing registers and gate copies"} {
-    set insts [dict values [set $set_name]]
-    set tns  [sta::total_negative_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
-    set old {}
-    foreach inst $insts {
-        set master [$inst getMaster]
-        set new [slvt_master [$master getName]]
-        if {$new eq "NULL"} {
+    set kept 0
+    foreach {set_name label} {launch "launching registers" capture "capturing registers and gate copies"} {
+        set insts [dict values [set $set_name]]
+        if {[llength $insts] == 0} {
             continue
         }
-        lappend old [list $inst $master]
-        $inst swapMaster $new
-    }
-    set tns_after  [sta::total_negative_slack_cmd max]
-    set hold_after [sta::worst_slack_cmd min]
-    if {$tns_after > $tns && $hold_after >= $hold} {
-        puts [format "ECO: %d %s to SLVT, total %.1f -> %.1f ps, hold %.2f -> %.2f ps" \
-            [llength $old] $label [expr {$tns * 1e12}] [expr {$tns_after * 1e12}] \
-            [expr {$hold * 1e12}] [expr {$hold_after * 1e12}]]
-    } else {
-        foreach entry $old {
-            lassign $entry inst master
-            $inst swapMaster $master
+        set tns  [sta::total_negative_slack_cmd max]
+        set hold [sta::worst_slack_cmd min]
+        set old {}
+        foreach inst $insts {
+            # a register that launches one failing path and captures
+            # another is already SLVT after the launching set
+            set master [$inst getMaster]
+            set new [slvt_master [$master getName]]
+            if {$new eq "NULL"} {
+                continue
+            }
+            lappend old [list $inst $master]
+            $inst swapMaster $new
         }
-        puts [format "ECO: %d %s left in LVT (total %.1f -> %.1f ps, hold %.2f -> %.2f ps)" \
-            [llength $old] $label [expr {$tns * 1e12}] [expr {$tns_after * 1e12}] \
+        set tns_after  [sta::total_negative_slack_cmd max]
+        set hold_after [sta::worst_slack_cmd min]
+        if {$tns_after > $tns && $hold_after >= $hold} {
+            set verdict "to SLVT"
+            incr kept
+        } else {
+            foreach entry $old {
+                lassign $entry inst master
+                $inst swapMaster $master
+            }
+            set verdict "left in LVT"
+        }
+        puts [format "ECO round %d: %d %s %s, total %.1f -> %.1f ps, hold %.2f -> %.2f ps" \
+            $round [llength $old] $label $verdict [expr {$tns * 1e12}] [expr {$tns_after * 1e12}] \
             [expr {$hold * 1e12}] [expr {$hold_after * 1e12}]]
+    }
+    if {$kept == 0} {
+        break
     }
 }
 eco_report seq

@@ -22,12 +22,7 @@ set lef_dir      $platform_dir/lef
 # Liberty
 # ==================================================================
 
-# Logic in LVT, RVT and SLVT. Flops, latches and clock gates are mapped
-# and placed in LVT; their SLVT views are loaded for the ECO stage, which
-# swaps the registers and gate copies at the ends of failing paths
-# (flow/eco.tcl). The repairs of the earlier stages leave sequential
-# cells alone (trial S of run r20: the same repair, step for step, with
-# and without these views).
+# Logic in LVT, RVT and SLVT; flops, latches and clock gates in LVT only.
 proc hfe_corner_libs {tag} {
     global lib_dir
     set libs {}
@@ -38,7 +33,6 @@ proc hfe_corner_libs {tag} {
         lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
     }
     lappend libs $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
-    lappend libs $lib_dir/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
     return $libs
 }
 

@@ -80,7 +80,7 @@ route: global-route
 # Setup repaired once more on the extracted wires of the routed
 # database, by threshold-voltage swaps that keep every wire in place.
 eco: route
-	$(call pnr_stage,5_3_eco,flow/eco.tcl,flow/eco.tcl flow/platform.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/5_2_route.stamp)
+	$(call pnr_stage,5_3_eco,flow/eco.tcl,flow/eco.tcl flow/platform.tcl flow/seq_slvt.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/5_2_route.stamp)
 
 final: eco
 	$(call pnr_stage,6_final,flow/final.tcl,flow/final.tcl flow/platform.tcl $(PNR)/5_3_eco.stamp)

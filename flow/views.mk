@@ -68,7 +68,7 @@ $(VIEWS)/hfe.spef: $(FINAL_ODB) flow/views_spef.tcl
 # helper, which an integrator lacks. The views name the reference
 # registers that the helper picks on the final database instead.
 $(VIEWS)/hfe_func.sdc $(VIEWS)/hfe_shift.sdc: $(VIEWS)/%.sdc: constraints/%.sdc $(FINAL_ODB) $(VIEWS)/hfe.spef \
-    flow/views_sdc.tcl flow/platform.tcl
+    flow/views_sdc.tcl flow/platform.tcl flow/seq_slvt.tcl
 	$(call views_session,sdc_$*,flow/views_sdc.tcl,VIEWS_SPEF=$(VIEWS)/hfe.spef VIEWS_MODE_SDC=$< VIEWS_STANDALONE=$@)
 
 # The boundary SDC drops the reference pins, so that the same port
@@ -98,7 +98,7 @@ $(VIEWS_WORK)/hfe_func_model.sdc: $(VIEWS_WORK)/hfe_func_boundary.sdc
 	mv $@.tmp $@
 
 MODEL_INPUTS := $(FINAL_ODB) $(VIEWS)/hfe.spef $(VIEWS_WORK)/hfe_func_model.sdc \
-    flow/views_model.tcl flow/platform.tcl
+    flow/views_model.tcl flow/platform.tcl flow/seq_slvt.tcl
 MODEL_ENV    := VIEWS_SPEF=$(VIEWS)/hfe.spef VIEWS_SDC=$(VIEWS_WORK)/hfe_func_model.sdc
 
 $(VIEWS)/hfe_ss.lib: $(MODEL_INPUTS)
@@ -156,7 +156,7 @@ VIEWS_SDC_TOLERANCE_PS ?= 2
 
 # Port slacks of mode $(1) at corner $(2) under SDC $(4), named $(3)
 define sdc_slacks
-$(VIEWS_SDC_DIR)/$(1)_$(2)_$(3).tsv: $(4) $(FINAL_ODB) $(VIEWS)/hfe.spef scripts/port_slacks.tcl flow/platform.tcl
+$(VIEWS_SDC_DIR)/$(1)_$(2)_$(3).tsv: $(4) $(FINAL_ODB) $(VIEWS)/hfe.spef scripts/port_slacks.tcl flow/platform.tcl flow/seq_slvt.tcl
 	$$(call views_session,sdc_check_$(1)_$(2)_$(3),scripts/port_slacks.tcl,CHECK_CORNER=$(2) CHECK_SDC=$(4) CHECK_SPEF=$(VIEWS)/hfe.spef CHECK_ODB=$(FINAL_ODB) CHECK_OUT=$$@)
 endef
 
@@ -215,7 +215,7 @@ VIEWS_LIB_SUFFIX_fast    := ff
 # Flat slacks and boundary constraints, and model slacks, at corner $(1)
 define model_slacks
 $(VIEWS_MODEL_DIR)/flat_$(1).tsv: $(FINAL_ODB) $(VIEWS)/hfe.spef $(VIEWS_WORK)/hfe_func_boundary.sdc scripts/port_slacks.tcl \
-    flow/platform.tcl
+    flow/platform.tcl flow/seq_slvt.tcl
 	$$(call views_session,model_check_flat_$(1),scripts/port_slacks.tcl,CHECK_CORNER=$(1) CHECK_SDC=$(VIEWS_WORK)/hfe_func_boundary.sdc CHECK_SPEF=$(VIEWS)/hfe.spef CHECK_ODB=$(FINAL_ODB) CHECK_OUT=$$@ CHECK_WRITE_SDC=$(VIEWS_MODEL_DIR)/boundary_$(1).sdc)
 
 $(VIEWS_MODEL_DIR)/$(3)_$(1).tsv: $(2) $(VIEWS_MODEL_DIR)/flat_$(1).tsv $(VIEWS)/hfe.v scripts/port_slacks.tcl

@@ -19,6 +19,8 @@ if {$corner ni {slow typical fast}} {
 set ::hfe_corners [list $corner]
 source flow/platform.tcl
 hfe_read_libs
+source flow/seq_slvt.tcl
+hfe_read_seq_slvt
 read_db $database
 read_spef $spef
 

@@ -17,6 +17,8 @@ file delete $standalone
 set ::hfe_corners {slow typical fast}
 source flow/platform.tcl
 hfe_read_libs
+source flow/seq_slvt.tcl
+hfe_read_seq_slvt
 read_db $database
 
 # The SPEF is read once a corner. One read with several corners loaded

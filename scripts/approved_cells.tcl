@@ -524,6 +524,7 @@ dict for {cell data} $cells {
 }
 
 set removed {}
+set eco_only {}
 set rule_names {
     flavour    "SRAM threshold flavour"
     drive      "drive strength not a whole number"
@@ -578,9 +579,13 @@ dict for {cell data} $cells {
     }
     # Sequential cells are mapped and placed in LVT; the ECO stage may
     # swap the registers and gate copies at the ends of failing paths to
-    # SLVT (flow/eco.tcl). RVT keeps them out.
+    # SLVT (flow/eco.tcl). Those SLVT cells are approved but stay on the
+    # flow's dont-use list, so synthesis and the repairs never pick them.
     if {$sequential ne "" && $flavour ni {LVT SLVT}} {
         remove $cell seq_vt
+    }
+    if {$sequential ne "" && $flavour eq "SLVT"} {
+        lappend ::eco_only $cell
     }
     if {$clear} {
         remove $cell async
@@ -621,6 +626,9 @@ foreach cell $all_cells {
         lappend dont_use $cell
     } else {
         lappend approved $cell
+        if {$cell in $eco_only} {
+            lappend dont_use $cell
+        }
     }
 }
 
@@ -633,7 +641,9 @@ foreach {name list} [list approved.txt $approved dont_use.txt $dont_use] {
 }
 set channel [open $out_dir/removed.txt w]
 foreach cell $dont_use {
-    puts $channel [format "%-32s %s" $cell [join [dict get $removed $cell] ,]]
+    if {[dict exists $removed $cell]} {
+        puts $channel [format "%-32s %s" $cell [join [dict get $removed $cell] ,]]
+    }
 }
 close $channel
 
@@ -641,7 +651,8 @@ puts [format "%-44s %5d" "cells read (Liberty and physical LEF)" [llength $all_c
 foreach {rule text} $rule_names {
     puts [format "%-44s %5d" "removed: $text" [dict get $counts $rule]]
 }
-puts [format "%-44s %5d" "removed in all" [llength $dont_use]]
+puts [format "%-44s %5d" "removed in all" [dict size $removed]]
+puts [format "%-44s %5d" "approved for the ECO stage only (dont-use)" [expr {[llength $dont_use] - [dict size $removed]}]]
 puts [format "%-44s %5d" "approved" [llength $approved]]
 foreach flavour {L R SL} {
     set number [llength [lsearch -all -glob $approved *_ASAP7_75t_$flavour]]

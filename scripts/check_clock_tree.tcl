@@ -52,6 +52,8 @@ set ::hfe_corners [dict get {SS slow TT typical FF fast} $corner]
 set ::hfe_build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 source flow/platform.tcl
 hfe_read_libs
+source flow/seq_slvt.tcl
+hfe_read_seq_slvt
 read_db $::env(CHECK_ODB)
 hfe_design_settings
 set ::clock_tree_built 1
