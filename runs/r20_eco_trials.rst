@@ -19,27 +19,65 @@ they are OpenROAD's, not sign-off's.
 1. Timing ECO on the routed database
 ====================================
 
-.. table:: Table 1. ECO trials on r17's routed database (SS setup, FF hold)
+.. list-table:: Table 1. ECO trials on r17's routed database (SS setup, FF hold)
+   :header-rows: 1
 
-   =====  ===========================================  ==========  =========  =========  =========  ==============================
-   Trial  Change                                       Setup       Failing    Total      Hold       Time and notes
-   =====  ===========================================  ==========  =========  =========  =========  ==============================
-   --     none (r17 sign-off)                          -81.8 ps    305        -6.55 ns   -0.56 ps
-   E1     repair by flavour swaps of combinational     -72.7 ps    104        -2.46 ns   -0.56 ps   639 swaps, no other change;
-          cells (``-sequence vt_swap -phases                                                        51 min
-          LEGACY``), clock cells kept out
-   F      19 launching registers of the failing        -80.5 ps    224        -5.03 ns   -0.56 ps   a few minutes; the registers'
-          endpoints' worst paths to SLVT                                                            SLVT views loaded for the
-                                                                                                    trial
-   F      and 280 capturing registers and gate copies  -69.1 ps    188        -3.59 ns   -0.56 ps
-          to SLVT
-   E3     ``flow/eco.tcl`` of ``2e3fb68``: F's two     see below
-          sets, then E1's repair
-   E2     hold repair (17 buffers, 3 ps margin) and    --          --         --         +3.2 ps    the detailed router, started
-          detailed routing of the 34 changed nets                                        (repair's  on the routed database, was
-                                                                                         estimate)  at 10% of its first iteration
-                                                                                                    after 10 min 41 s; stopped
-   =====  ===========================================  ==========  =========  =========  =========  ==============================
+   * - Trial
+     - Change
+     - Setup
+     - Failing
+     - Total
+     - Hold
+     - Time and notes
+   * - --
+     - none (r17 sign-off)
+     - -81.8 ps
+     - 305
+     - -6.55 ns
+     - -0.56 ps
+     - 
+   * - E1
+     - repair by flavour swaps of combinational cells (``-sequence vt_swap -phases LEGACY``), clock cells kept out
+     - -72.7 ps
+     - 104
+     - -2.46 ns
+     - -0.56 ps
+     - 639 swaps, no other change; 51 min
+   * - F
+     - 19 launching registers of the failing endpoints' worst paths to SLVT
+     - -80.5 ps
+     - 224
+     - -5.03 ns
+     - -0.56 ps
+     - a few minutes; the registers' SLVT views loaded for the trial
+   * - F
+     - and 280 capturing registers and gate copies to SLVT
+     - -69.1 ps
+     - 188
+     - -3.59 ns
+     - -0.56 ps
+     - 
+   * - E3
+     - ``flow/eco.tcl`` of ``2e3fb68``: F's two sets, then E1's repair
+     - -52.9 ps
+     - 188
+     - -1.98 ns
+     - -0.56 ps
+     - stopped after 250 of the repair's iterations (224 swaps), to free the cores for r19's router
+   * - F3
+     - the registers and gate copies of ``cd9bb0c``'s ECO stage alone: F's two sets, then the sets of the paths still failing, three rounds in all (8 and 2, then 5 more cells)
+     - -64.8 ps
+     - 182
+     - -3.33 ns
+     - -0.56 ps
+     - the repair after it was not run in this trial
+   * - E2
+     - hold repair (17 buffers, 3 ps margin) and detailed routing of the 34 changed nets
+     - --
+     - --
+     - --
+     - +3.2 ps (the repair's estimate)
+     - the detailed router, started on the routed database, was at 10% of its first iteration after 10 min 41 s; stopped
 
 A flavour swap keeps a cell's outline and pins: the kit's LVT, RVT and
 SLVT LEFs of a cell differ only in the implant layers of its
@@ -82,7 +120,33 @@ arrangements: the buffers destroyed at once, destroyed after
 ``repair_clock_nets``, and destroyed with the register tree trim's own
 sequence. The same bypass of three copies on r19's written tree
 database in a fresh session passed ``repair_design``. The cause was not
-found; the trial gave no timing.
+found.
+
+Trial L2 therefore split the stage: one session built the tree, took
+the 237 buffers out and wrote the database; a second session ran main's
+tree stage of ``2e3fb68`` on it without the tree builder (SRAM clock
+buffers, registers off trunk nets, the register tree trim, the R3 gate
+copies, then the repairs). It ran without error. With the buffers out
+the gated registers' median clock arrival moved from 446.5 to 438.8 ps
+(the gate copies now drive two to eight leaf buffers and are slower),
+and the repair went as in table 2.
+
+.. table:: Table 2. Tree-stage repair, r19 against trial L2 (placement parasitics, SS)
+
+   =========  ===================================  ===================================
+   Iteration  r19 (worst, total, failing)          L2 (worst, total, failing)
+   =========  ===================================  ===================================
+   0          -154.0 ps, -11.94 ns, 474            -146.4 ps, -12.86 ns, 482
+   50         -135.9 ps, -9.54 ns                  -123.4 ps, -11.60 ns
+   100        -121.8 ps, -10.18 ns                 -104.4 ps, -11.82 ns
+   150        -118.8 ps, -10.01 ns                 -105.8 ps, -11.11 ns
+   160        -118.8 ps, -10.19 ns                 -104.4 ps, -10.85 ns (stopped)
+   end        -91.0 ps, -5.70 ns (after 3,160 s)   --
+   =========  ===================================  ===================================
+
+L2 keeps 13 to 17 ps on the worst path at each step and loses about a
+nanosecond on the total; it ran at four threads and, from iteration 130
+on, at lowered priority beside r19's router.
 
 The register-on-trunk check (specification section 10.5, committed in
 ``2e3fb68``) was run on r19's tree database alone: it moved
@@ -97,6 +161,12 @@ version leaves them out.
 3. Not run
 ==========
 
-No trial was signed off. E3's figures are OpenROAD's on the ECO's own
-extraction; sign-off has not read an ECO database. The tree-stage
-changes of ``2e3fb68`` have not run in a tree stage.
+No trial was signed off. The ECO trials' figures are OpenROAD's on the
+ECO's own extraction; sign-off has not read an ECO database, and the
+ECO stage of ``cd9bb0c`` has not run whole (E3 ran ``2e3fb68``'s single
+round and stopped during its repair; F3 ran the rounds without the
+repair). Trial L2 was stopped at iteration 160 of its repair (-104.4
+ps, -10.85 ns, 482 endpoints) to give r19's router the cores, so the
+gate-copy change has no end-of-stage figure and is not in main. The
+register-on-trunk change of ``2e3fb68`` has run in no complete tree
+stage but L2's.
