@@ -144,7 +144,7 @@ those of run r14 unless the column says otherwise.
      - serious
      - 347 ps of insertion delay and 89 ps of skew at SS, paid through the timing derates on every path
      - targets with their derivation (specification 10.5, table 14) and ``make check-clock-tree`` at SS, TT and FF; trials of gate clusters, tree scope and insertion-delay balancing
-     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps and gate lead 103.5, 77.8 and 63.7 ps at SS, TT and FF: fails) and on its faulty copy (fails); trials A to D; run r15's final database (skew 91.7, 66.5 and 54.4 ps, gate lead 114.3, 84.5 and 67.7 ps: fails, listed in the open items); trials M and H of run r16; run r17's final database (skew 116.6, 79.5 and 61.3 ps, gate lead 111.5, 83.2 and 67.5 ps: fails); trials T, T2 and T3 of run r18 (finding T-2)
+     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps and gate lead 103.5, 77.8 and 63.7 ps at SS, TT and FF: fails) and on its faulty copy (fails); trials A to D; run r15's final database (skew 91.7, 66.5 and 54.4 ps, gate lead 114.3, 84.5 and 67.7 ps: fails, listed in the open items); trials M and H of run r16; run r17's final database (skew 116.6, 79.5 and 61.3 ps, gate lead 111.5, 83.2 and 67.5 ps: fails); trials T, T2 and T3 of run r18 (finding T-2); run r19's final database (skew 118.6, 87.2 and 68.6 ps, gate lead 110.8, 82.4 and 66.6 ps: fails; insertion delay met); trial L2 of run r20 (gate copies driving their leaf buffers: gated registers' median arrival 446.5 to 438.8 ps, stopped during the repair)
    * - R13-3
      - serious
      - gate copies made after stitching put neighbours in a chain on leaves up to 63 ps apart; the hold repair reported 313 buffers while the database gained 8,941
@@ -154,7 +154,7 @@ those of run r14 unless the column says otherwise.
      - moderate
      - five SRAM clock pins hung on delay-buffer nets ahead of the leaves (state macros 47 to 98 ps late at SS)
      - each macro's arrival chosen from its read and write paths (specification table 15) and met on the ungated branch that gives it, chosen twice
-     - trial s5b (all nine macros within 17 ps of target after the tree); ``scripts/check_clock_tree.tcl`` on run r15 (eight of nine within tolerance at SS, one state macro 25.6 ps early; one residue macro 17.3 ps early at FF)
+     - trial s5b (all nine macros within 17 ps of target after the tree); ``scripts/check_clock_tree.tcl`` on run r15 (eight of nine within tolerance at SS, one state macro 25.6 ps early; one residue macro 17.3 ps early at FF); run r17 (four late at SS); run r19 (all nine within tolerance at SS, TT and FF)
    * - R13-5
      - moderate
      - setup repaired only on the worst tenth after the tree and never after global routing or on the routed database
@@ -164,7 +164,7 @@ those of run r14 unless the column says otherwise.
      - minor
      - the port registers were within 44.5 ps of the mean clock arrival at SS against 45.45 ps
      - the figure is given in each run record that extracts a new tree
-     - r13 record (44.5 ps); run r15: 41.9 ps at SS; run r17: 63.7 ps at SS, over the limit (``hfe:clocks`` in the open items), the reset synchronizer's flops on a late ungated leaf
+     - r13 record (44.5 ps); run r15: 41.9 ps at SS; run r17: 63.7 ps at SS, over the limit, the reset synchronizer's flops on a late ungated leaf; run r19: 39.1 ps at SS, met
    * - T-1
      - serious
      - found by trial analysis of run r16, not by the review: with ideal clocks the placed database missed setup on the header's pass state (``u_header.len_hot``, -82.9 ps, 80 endpoints), on the path from the R2 context hit through the flow compare's priority select and a decode of the first length byte after it
@@ -174,7 +174,7 @@ those of run r14 unless the column says otherwise.
      - serious
      - found by trial analysis of run r17's tree stage, not by the review: the setup repair's swap of critical cells to SLVT took 31 cells of the gated clock tree (its root buffer among them), and the ungated registers' delay chain left them 21.9 ps behind the gated ones; the data classes missed by about 80 ps on paths from ungated control registers into gated ones
      - the tree's cells are kept out of the setup repairs after the tree and after global routing; the register tree's chain is trimmed to the gated registers' median after the SRAM clock step (``856b77d``, specification section 10.5)
-     - trials T and T2 of run r18 (after the tree stage: failing endpoints 548 to 353, total -16.7 to -7.0 ns, no SLVT clock cell, 252 fewer hold buffers; the R3 gate enables stay at -95 ps); not yet in a complete run
+     - trials T and T2 of run r18 (after the tree stage: failing endpoints 548 to 353, total -16.7 to -7.0 ns, no SLVT clock cell, 252 fewer hold buffers; the R3 gate enables stay at -95 ps); run r19 (sign-off: 225 failing endpoints against r17's 305, -5.74 against -6.55 ns, the R3 window and context control classes gone, worst -83.3 ps on the R3 gate enables; SLVT share 9.5% against 11.6%)
    * - H-1
      - moderate
      - the mode SDC views source an installed file of the sign-off tool

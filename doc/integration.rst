@@ -16,28 +16,30 @@ two copies, and neither holds an instance-specific value. Its function is
 given in the Ozieri-HFE header field extractor specification and its ports
 in the Ozieri-HFE interface document.
 
-The block is **not signed off**. The latest complete run is r17 (main's
-flow at commit ``a8cea46``, with RTL change 4). Its verdict was SIGNOFF
-FAIL: setup at the slow corner (SS) in the functional mode misses by
-81.8 ps, hold at FF misses by 0.56 ps on one endpoint, and the clocks
-check fails on the port registers' spread (63.7 ps against 45.45 at SS)
-and on one clock pin's slew at TT; every other sign-off check passes.
-The project's clock tree check fails on skew and gate lead, and its
-Liberty model check misses by up to 0.48 ps on the ``scan_out[2]`` setup
-arc.
-r17 built every view of section 11 from its own final database; the
-SDC views and the hand-off check passed there, and each faulty copy
-failed. Section 12 lists what is open. The figures in these notes are
-still those of run r13 (recorded at commit ``afc4db0``, every stage
-script that of commit ``ec2d7db``), unless they name another run; r15's
-and r17's are in their records (``runs/r15_main_flow_signoff.rst``,
-``runs/r17_rtl_change4_signoff.rst``). Between those runs the outline,
-pin positions, power grid and chain lengths are the same, and the
-reserved tracks are free in each; the order of flops within the chains,
-the cell count, wire (6,459 um on M7 in r17), IR drop, power and clock
-figures differ, by the amounts in those records. The port budgets of
-the integration SDC rest on the port registers' spread, which r17
-misses.
+The block is **not signed off**. The latest complete run is r19 (main's
+flow at commit ``fe9bb57``). Its verdict was SIGNOFF FAIL: setup at the
+slow corner (SS) in the functional mode misses by 83.3 ps, hold at FF
+misses by 0.56 ps on two endpoints, the clocks check misses one clock
+pin's slew at TT (68.0 ps against 60) and meets the port registers'
+spread (39.1 ps against 45.45 at SS), and the routing and DRC checks
+each find one corner-spacing marker on M2 (the routing check one more on
+M3); every other sign-off check passes. The project's clock tree check
+fails on skew and gate lead; its Liberty model check passes. r19 built
+every view of section 11 from its own final database; the SDC views,
+the Liberty models and the hand-off check passed there, and each faulty
+copy failed. Section 12 lists what is open. The figures in these notes
+are still those of run r13 (recorded at commit ``afc4db0``, every stage
+script that of commit ``ec2d7db``), unless they name another run; r15's,
+r17's and r19's are in their records (``runs/r15_main_flow_signoff.rst``,
+``runs/r17_rtl_change4_signoff.rst``, ``runs/r19_tree_changes_signoff.rst``).
+Between those runs the outline, pin positions, power grid and chain
+lengths are the same, and the reserved tracks are free in each; the
+order of flops within the chains, the cell count, wire (7,912 um on M7
+in r19), IR drop, power and clock figures differ, by the amounts in
+those records. Main since r19 adds a timing ECO stage that swaps cells
+to SLVT, sequential cells among them, so a later run's final database
+may hold SLVT registers and clock gate copies (their views are in the
+kit's SLVT sequential library).
 
 2. Outline and orientation
 ==========================

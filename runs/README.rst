@@ -39,6 +39,8 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r16    clock tree       3          -122.3      -31.8        +8.3      --        --      69,504 / --       ``r16_buffering_and_gate_trials.rst``
    r17    sign-off         3          -81.8       -6.55        -0.6      0         0       71,949 / 10,547   ``r17_rtl_change4_signoff.rst``
    r18    clock tree       3          -91.0       -5.7         +9.0      --        --      70,574 / --       ``r18_clock_tree_trials.rst``
+   r19    sign-off         3          -83.3       -5.74        -0.6      0         1       71,963 / 10,550   ``r19_tree_changes_signoff.rst``
+   r20    timing ECO       3          -52.9       -1.98        -0.6      --        --      71,949 / --       ``r20_eco_trials.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -104,3 +106,20 @@ global-route stage without its iteration cap. Its row gives trial T3
 after its tree stage (placement parasitics, hold at FF by the stage's
 own report). T, T2 and T3 are in main (``856b77d``, ``61cfb4c``,
 ``484e057``).
+
+r19 is the fifth complete ``make signoff`` run, the first with run
+r18's tree changes (commit ``fe9bb57``); its stages through detailed
+placement are r17's databases. Its figures are sign-off's (hold at FF);
+its DRC count is the deck's marker in the rules judged (the router
+reported none, sign-off's routing check two). ``signoff.csv`` and
+``final.png`` are r19's.
+
+r20 is a set of trials beside r19: the timing ECO on r17's routed
+database (flavour swaps of combinational cells, E1; of the registers
+and gate copies at the ends of failing paths, F and F3; both, E3; hold
+buffers with ECO routing, E2), the SLVT sequential views in the tree
+stage (S), and gate copies driving their leaf buffers (L, L2). Its row
+gives E3 when it was stopped, on the ECO's own extraction of r17's
+wires (no wire changed; hold at FF); E4 ran the committed stage on
+r19's routed database (-83.3 to -53.6 ps when it was ended).
+The ECO stage of ``2e3fb68`` and ``cd9bb0c`` is in main; L2 is not.

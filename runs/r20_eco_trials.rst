@@ -19,7 +19,7 @@ they are OpenROAD's, not sign-off's.
 1. Timing ECO on the routed database
 ====================================
 
-.. list-table:: Table 1. ECO trials on r17's routed database (SS setup, FF hold)
+.. list-table:: Table 1. ECO trials on r17's routed database, and E4 on r19's (SS setup, FF hold)
    :header-rows: 1
 
    * - Trial
@@ -71,6 +71,13 @@ they are OpenROAD's, not sign-off's.
      - -3.33 ns
      - -0.56 ps
      - the repair after it was not run in this trial
+   * - E4
+     - ``flow/eco.tcl`` of ``cd9bb0c`` on r19's routed database (before: -83.3 ps, 225 endpoints, -5.74 ns, hold -0.56 ps on two endpoints, as r19's sign-off): three rounds of registers and gate copies (8 and 222, 6, 5 cells) to -64.8 ps, 160 endpoints, -2.93 ns; then the repair
+     - -53.6 ps
+     - 160
+     - -1.23 ns
+     - -0.56 ps
+     - after 200 of the repair's iterations, when the session ended the trial
    * - E2
      - hold repair (17 buffers, 3 ps margin) and detailed routing of the 34 changed nets
      - --
@@ -165,7 +172,8 @@ No trial was signed off. The ECO trials' figures are OpenROAD's on the
 ECO's own extraction; sign-off has not read an ECO database, and the
 ECO stage of ``cd9bb0c`` has not run whole (E3 ran ``2e3fb68``'s single
 round and stopped during its repair; F3 ran the rounds without the
-repair). Trial L2 was stopped at iteration 160 of its repair (-104.4
+repair; E4 ran it whole on r19's routed database until the session
+ended it during the repair). Trial L2 was stopped at iteration 160 of its repair (-104.4
 ps, -10.85 ns, 482 endpoints) to give r19's router the cores, so the
 gate-copy change has no end-of-stage figure and is not in main. The
 register-on-trunk change of ``2e3fb68`` has run in no complete tree

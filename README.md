@@ -11,72 +11,79 @@ and three extraction lanes.
 
 ![Final layout](runs/final.png)
 
-The picture is the final database of run r17 (residue macros on the
+The picture is the final database of run r19 (residue macros on the
 north edge, state and template macros on the south edge, flops in green,
 logic in blue, pins in red).
 
 ## Status
 
-The design is **not signed off**. In the latest complete run (r17)
-setup at the slow corner in the functional mode is open, hold at the
-fast corner misses by 0.56 ps on one endpoint, sign-off's clocks check
-fails on the port registers' spread and one clock pin's slew, the
-project's clock tree check fails on skew, gate lead and four SRAM
-clock arrivals, and the project's Liberty model check misses on one
-arc. Every other check passes. Release 1.0 is not declared, since it
-rests on a SIGNOFF PASS run.
+The design is **not signed off**. In the latest complete run (r19)
+setup at the slow corner in the functional mode is open (-83.3 ps),
+hold at the fast corner misses by 0.56 ps on two endpoints, sign-off's
+routing and DRC checks each find a corner-spacing miss that the
+detailed router's own check did not (one on M2, one on M3), and
+sign-off's clocks check (one clock pin's slew) and the project's clock
+tree check (skew and gate lead) fail. Every other check passes, the project's Liberty model
+check among them again. Release 1.0 is not declared, since it rests on
+a SIGNOFF PASS run.
 
-Run r17 is the latest complete `make signoff` run: main at commit
-`a8cea46` (RTL change 4, and the tree stage's setup repair without its
-iteration cap), every stage script and document that ran being that
-commit's. Its build folder was seeded with trial H's databases up to
-detailed placement, made by the same scripts from the same RTL (the
-flow's stage hashes kept them); from the clock tree on it was started
-once as `make signoff THREADS=12 DRT_THREADS=14 DRT_END_ITER=9
-SIGNOFF_ARGS=--record`, with an empty home folder. It built every stage
-to a GDS and the hand-off views, ran the view checks, the project's own
-checks and `signoff run signoff/hfe.toml` in both modes at the SS, TT
-and FF corners. The verdict was
+Run r19 is the latest complete `make signoff` run: main at commit
+`fe9bb57` (the clock tree changes judged in run r18), every stage script
+and document that ran being that commit's. Its build folder was seeded
+with r17's databases up to detailed placement, made by the same scripts
+from the same RTL (the flow's stage hashes kept them); from the clock
+tree on it was started once as `make signoff THREADS=12 DRT_THREADS=14
+DRT_END_ITER=9 SIGNOFF_ARGS=--record`, with an empty home folder, and
+built every stage to a GDS and the hand-off views, ran the view checks,
+the project's own checks and `signoff run signoff/hfe.toml` in both
+modes at the SS, TT and FF corners. The verdict was
 
-    SIGNOFF FAIL hfe (not signed off): 26 passed; failed: clocks; open: slack
+    SIGNOFF FAIL hfe (not signed off): 24 passed; failed: routing, drc; open: slack, clocks
 
-with the rows of `signoff/pending` of that commit (which listed only
-`hfe:slack`), and `make signoff` ended with `failed: views signoff
-check-clock-tree`. The detailed router ended with no violation after
-its seventh iteration. The record is `runs/r17_rtl_change4_signoff.rst`;
-`runs/signoff.csv` and the picture are r17's. Against r15 setup at SS
-went from -124.0 to -81.8 ps, with 305 failing endpoints against 556
-and -6.55 ns against -24.09, but three checks that passed in r15 now
-miss by a little: hold at FF by 0.56 ps on one endpoint, and the clocks
-check on the port registers' spread (63.7 ps against 45.45, the reset
-synchronizer's flops on a late leaf) and on one clock pin's slew at TT
-(70.8 ps against 60); the project's Liberty model check misses by up
-to 0.48 ps on one arc (`views-model` in `signoff/pending`).
+with the rows of `signoff/pending` of that commit (`hfe:slack` and
+`hfe:clocks`), and `make signoff` ended with `failed: signoff
+check-clock-tree`. The detailed router ended with no violation of its
+own after its eighth iteration, but sign-off's routing check found two
+corner-spacing markers (M2 and M3) and its DRC the M2 one. The clocks
+check's port-register spread is met again (39.1 ps against 45.45); its
+one miss is the clock-pin slew of the reset synchronizer's first stage
+(68.0 ps at TT against 60), which the tree builder left on a trunk net.
 
-Since r17, main has changed in three flow commits, judged after the
-tree stage in the trials of run r18 (`runs/r18_clock_tree_trials.rst`)
-and not yet in a complete run:
+The record is `runs/r19_tree_changes_signoff.rst`; `runs/signoff.csv`
+and the picture are r19's. Against r17, setup at SS went from -81.8 to
+-83.3 ps with 225 failing endpoints against 305 and -5.74 ns against
+-6.55: the R3 window classes and the context control class left the
+list, the R3 gate enables and the header's pass loop stayed.
 
-- `856b77d` and `61cfb4c`: the clock tree's cells are kept out of the
-  setup repairs after the tree and after global routing (in r17 the
-  repair had swapped 31 buffers of the gated tree to SLVT, bringing the
-  gated registers about 40 ps ahead of the ungated ones), and the
-  ungated registers' delay chain is trimmed to the gated registers'
-  median arrival. The global-route stage keeps its 300-iteration cap:
-  without it the repair was still running at iteration 550. Trials T
-  and T2: after the tree stage 353 failing endpoints and -7.0 ns against
-  r17's 548 and -16.7 ns, with every class but the R3 gate enables
-  within -55 ps.
-- `484e057`: the copies of the R3 gates and of the pass state's gate are
-  put on one clock arrival. Trial T3: after the tree stage -91.0 ps,
-  293 failing endpoints, -5.7 ns.
+Since r19, main has two flow commits, tried on r17's and r19's routed
+databases in the trials of run r20 (`runs/r20_eco_trials.rst`) and not
+yet in a complete run:
 
-What remains after the tree stage in T3 is the R3 gate enables (-91 ps,
-23 endpoints): 80 to 90 ps of gate lead and the gate's 50 ps setup on a
-loop from the R3 registers through the header's re-pass decision back
-to their own gates. Trial M4 (small gate copies) cut the lead to about
-50 ps without moving that class; the re-pass decision a stage earlier
-in the RTL is the remaining fix.
+- `2e3fb68` and `cd9bb0c`: a timing ECO stage between routing and the
+  final stage (specification section 10.6). It swaps threshold
+  flavours only, so no wire changes: first the registers and gate copies
+  at the ends of failing paths to SLVT (their views are loaded only
+  where the final database is timed, and they stay on the flow's
+  dont-use list), then the repair's swaps of combinational cells. On
+  r17's routed database the registers and gate copies took setup from
+  -81.8 to -64.8 ps (182 failing endpoints), and with the repair after
+  them the worst path stood at -52.9 ps when that trial was stopped. On
+  r19's routed database the whole stage took setup from -83.3 ps (225
+  endpoints, -5.74 ns; the same as sign-off's) to -64.8 ps with the
+  registers and gate copies and to -53.6 ps (160 endpoints, -1.23 ns)
+  after 200 iterations of the repair, where the session ended it.
+- `2e3fb68`: the tree stage moves registers that the tree builder left
+  on trunk nets (the reset and ring request synchronizers' first
+  stages, behind r17's clock-pin slew miss) to the nearest leaf net.
+
+What remains is the R3 gate enables (-83.3 ps, 16 endpoints in r19):
+the gate lead of 110 to 130 ps and the gate's 50 ps setup on a loop from
+the R3 registers through the header's re-pass decision back to their
+own gates, and the header's pass loop itself (`len_hot`, -52.2 ps). The
+re-pass decision a stage earlier in the RTL is the remaining fix for the
+first; trial L2 of run r20 (gate copies driving their leaf buffers, in a
+tree stage split in two sessions) kept 13 to 17 ps on the worst path
+during the tree stage's repair and was stopped before its end.
 
 The RTL was frozen at commit `c9dd937` with the outline fixed at a
 187.920 x 207.360 um core (192.240 x 211.680 um die, specification
@@ -91,47 +98,48 @@ outline.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 0.909 ns | setup -81.8 ps at SS (305 of 25,082 endpoints, -6.55 ns in all); +124.5 ps at TT, +203.9 ps at FF | r17 sign-off | open |
-| Hold | 8 ps uncertainty | +14.8 ps at SS, +7.1 ps at TT, -0.56 ps at FF on one endpoint (u_ctx_ctrl.cap_state[2] to d_state[2]), both modes | r17 sign-off | open |
-| Ring clock | 8 ns | met at every corner | r17 sign-off | met |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 70.8 ps on one pin (u_core_reset.u_sync.first_stage); port registers within 63.7 ps of the mean at SS (limit 45.45; r15: 50.2 and 41.9 ps) | r17 sign-off clocks | open |
-| Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 384.0, 291.5, 241.9 ps (met); skew 116.6, 79.5, 61.3 ps and gate lead 111.5, 83.2, 67.5 ps at SS, TT, FF; two state macros 67.9 and 66.9 ps and two residue macros 33.1 and 31.8 ps late at SS | r17 final database, `make check-clock-tree` | open |
-| Beat rate, four banks | 100% | 100 | r17 sign-off bench | met |
-| Beat rate, one bank | at least 50% | 50.88 | r17 sign-off goals | met |
-| Latency without contention | at most 8 cycles | 8 | r17 sign-off bench | met |
-| Beat rate, full beats (specification section 4.5 mix) | measured, no target | 91.74% of offered cycles, 4.15% of beats with extra passes, 508.7 Gb/s at 0.909 ns | bench run `test=full_beats,seed=12` of `8663d60`; the same figures in r17 | measured |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r17 sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r17 sign-off mutants | met |
-| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 58,536 synthesized, 71,949 in the final database | r17 | met |
-| Starting utilization | 46% | 46.32% | r17 floorplan check | met |
-| Outline height to width | 1:1 to 1.25:1 | 1.10 | r17 floorplan check | met |
-| Die area goal | at most 40,694 um2 | 40,693.4 | r17 sign-off goals | met |
-| SLVT share | at most 35% | 11.6% of 71,949 | r17 final database | met |
-| Approved cells only | all | all approved | r17 final database and netlist | met |
-| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,477 to 1,482 flops traced port to port; SCAN SHIFT PASS on all eight (routed netlist) | r17 | met |
-| Reserved M7 tracks free | every third track | no block metal on any reserved track (final database and LEF abstract) | r17 | met |
-| Power | workload at 0.909 ns | 61.70 mW at TT (macros 27.9 mW, each above the assumed 3, 2 and 2.5 mW) | r17 sign-off power | measured |
-| Static IR drop | at most 2.5% per rail | VDD 1.18%, VSS 1.73% | r17 sign-off ir | met |
-| Routing, DRC, LVS | clean | no router violation; no DRC marker in the rules judged; LVS clean | r17 sign-off | met |
-| Electrical | Liberty and SDC limits, a buffer at every port | every limit met, every port buffered | r17 sign-off | met |
-| RTL against layout | equal | 7 of 7 items (12 of 37,243 points on random cycles) | r17 sign-off rtl | met |
-| Views | standalone SDC and Liberty models within tolerance of the flat block | SDC views within tolerance at six modes and corners; Liberty models off by 2.40, 2.15 and 2.48 ps on the scan_out[2] setup arc at SS, TT and FF (tolerance 2.00); hand-off check passed; each faulty copy failed | r17 `make views-check` | open |
-| Sign-off | SIGNOFF PASS | 26 checks pass; failed: clocks; open: slack | r17 | open |
+| Core clock | 0.909 ns | setup -83.3 ps at SS (225 failing endpoints, -5.74 ns in all); +130.9 ps at TT, +208.7 ps at FF | r19 sign-off | open |
+| Hold | 8 ps uncertainty | +12.9 ps at SS, +8.2 ps at TT, -0.56 ps at FF on two endpoints (u_ctx_ctrl.cap_state[40] to d_state[40]; 0.1 ps on a residue macro write address), both modes | r19 sign-off | open |
+| Ring clock | 8 ns | met at every corner | r19 sign-off | met |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 68.0 ps on one pin (u_core_reset.u_sync.first_stage); port registers within 39.1 ps of the mean at SS (limit 45.45; r17: 70.8 and 63.7 ps) | r19 sign-off clocks | open |
+| Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 418.0, 311.7, 252.6 ps (met); skew 118.6, 87.2, 68.6 ps and gate lead 110.8, 82.4, 66.6 ps at SS, TT, FF; all nine SRAM arrivals within tolerance | r19 final database, `make check-clock-tree` | open |
+| Beat rate, four banks | 100% | 100 | r19 sign-off bench | met |
+| Beat rate, one bank | at least 50% | 50.88 | r19 sign-off goals | met |
+| Latency without contention | at most 8 cycles | 8 | r19 sign-off bench | met |
+| Beat rate, full beats (specification section 4.5 mix) | measured, no target | 91.74% of offered cycles, 4.15% of beats with extra passes, 508.7 Gb/s at 0.909 ns | bench run `test=full_beats,seed=12` of `8663d60`; the same figures in r19 | measured |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r19 sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r19 sign-off mutants | met |
+| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 58,536 synthesized, 71,963 in the final database | r19 | met |
+| Starting utilization | 46% | 46.32% | r19 floorplan check | met |
+| Outline height to width | 1:1 to 1.25:1 | 1.10 | r19 floorplan check | met |
+| Die area goal | at most 40,694 um2 | 40,693.4 | r19 sign-off goals | met |
+| SLVT share | at most 35% | 9.5% of 71,963 | r19 final database | met |
+| Approved cells only | all | all approved | r19 final database and netlist | met |
+| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,477 to 1,482 flops traced port to port; SCAN SHIFT PASS on all eight (routed netlist) | r19 | met |
+| Reserved M7 tracks free | every third track | no block metal on any reserved track (final database and LEF abstract) | r19 | met |
+| Power | workload at 0.909 ns | 61.74 mW at TT (macros 27.9 mW, each above the assumed 3, 2 and 2.5 mW) | r19 sign-off power | measured |
+| Static IR drop | at most 2.5% per rail | worst rail 1.72% | r19 sign-off ir | met |
+| Routing, DRC, LVS | clean | two corner-spacing markers (M2, M3) in sign-off's routing check, one M2.S.6 marker in its DRC; LVS clean | r19 sign-off | open |
+| Electrical | Liberty and SDC limits, a buffer at every port | every limit met, every port buffered | r19 sign-off | met |
+| RTL against layout | equal | 7 of 7 items | r19 sign-off rtl | met |
+| Views | standalone SDC and Liberty models within tolerance of the flat block | SDC views and Liberty models within tolerance at every mode and corner (largest model difference 1.51 ps); hand-off check passed; each faulty copy failed | r19 `make views-check` | met |
+| Sign-off | SIGNOFF PASS | 24 checks pass; failed: routing, drc; open: slack, clocks | r19 | open |
 
 The open items are listed with their figures in `signoff/pending`:
-`hfe:slack` and `hfe:clocks`, and the project's own `clock-tree` and
-`views-model`. The sign-off command measures clock-pin slew itself; the
-mode SDCs set no slew limit on clock paths, so the project has no clock
-slew script of its own. The setup target has now been missed by more
-than three different attempts (r13's RTL change and repairs after the
-tree; r14's tree trials, third RTL change and ECO repair; r16's
-buffering, gate copy and repair trials; r17 with RTL change 4 and r18's
-clock tree trials), each recorded with its cause. The next steps are a
-complete run of main's tree changes since r17 (they move the ungated
-registers, among them the reset synchronizer behind the port-register
-spread, earlier; the trials measured neither that spread nor sign-off
-hold), and the re-pass decision a stage earlier in the RTL for the R3
-gate enables.
+`hfe:slack`, `hfe:clocks`, `hfe:routing` and `hfe:drc`, and the
+project's own `clock-tree`. The sign-off command measures clock-pin
+slew itself; the mode SDCs set no slew limit on clock paths, so the
+project has no clock slew script of its own. The setup target has now
+been missed by more than three different attempts (r13's RTL change and
+repairs after the tree; r14's tree trials, third RTL change and ECO
+repair; r16's buffering, gate copy and repair trials; r17 with RTL
+change 4 and r18's clock tree trials; r19 with those tree changes),
+each recorded with its cause. The next steps are a complete run of
+main since r19 (the timing ECO stage and the register-on-trunk move,
+which answers r19's clock-pin slew miss), a fix for the two corner
+spacing markers that the router's own check passes, the gate copies on
+their leaf buffers (trial L2), and the re-pass decision a stage earlier
+in the RTL for the R3 gate enables.
 
 ## Tools
 
