@@ -201,6 +201,7 @@ module hfe_tb;
   bit              prev_hold = 0;
   longint          present_cycle = 0;
   int              idle_run = 0;
+  bit              init_sent = 0;
 
   // ready pattern
   int       ready_mode = 0;
@@ -309,10 +310,11 @@ module hfe_tb;
     sink_records(in_reset);
 
     // pipeline empty and every write-back drained
-    if (!hs_in && m_rec_ready && m_rec_valid == '0 && rst_n && core_since_rise > 20 && ring_low_core == 0)
+    if (!hs_in && !init_sent && m_rec_ready && m_rec_valid == '0 && rst_n && core_since_rise > 20 && ring_low_core == 0)
       idle_run = idle_run + 1;
     else
       idle_run = 0;
+    init_sent = 0;
     if (idle_run == QUIET && model != null)
       model.drained();
 
@@ -679,6 +681,12 @@ module hfe_tb;
       model.init_start(c.flow, 2'(c.cls), 6'(c.base));
     ring_send(fr, c.gap, res);
     affected = res.disturbed || (reset_epoch != ep0);
+
+    // A context initialization writes back with nothing seen at the ports.
+    // Where the model tracks the banks, its frame restarts the idle count,
+    // so that the new context is later taken as drained.
+    if (addressed && c.kind == K_CI && model.track_bank)
+      init_sent = 1;
     st = ST_PASS;
     status = 8'h00;
 
