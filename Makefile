@@ -7,7 +7,7 @@ THREADS ?= 8
 BUILD   ?= build
 export THREADS BUILD
 
-.PHONY: all test test-function test-early test-reset-x check-cells-placed check-floorplan-placed ci-flow signoff model reset-x equiv equiv-bad gate-enables clean
+.PHONY: all test test-function test-early test-reset-x check-cells-placed check-floorplan-placed ci-flow signoff model reset-x equiv equiv-bad lockstep lockstep-bad gate-enables clean
 
 all: place
 
@@ -121,6 +121,20 @@ equiv:
 equiv-bad:
 	-bash tests/equiv/run.sh $(EQUIV_GOLD) $(BUILD)/equiv-bad tests/cases/equiv_beat_hold_missing.patch
 	grep -Eq 'are unproven|[1-9][0-9]* unproven' $(BUILD)/equiv-bad/status.txt
+
+# Lock-step bench runs of the working tree's RTL against a commit's: every
+# output port compared in every cycle (tests/lockstep/run.sh).
+LOCKSTEP_GOLD ?= HEAD
+
+lockstep:
+	bash tests/lockstep/run.sh $(LOCKSTEP_GOLD) $(CURDIR) $(BUILD)/lockstep
+
+lockstep-bad:
+	rm -rf $(BUILD)/lockstep-bad-src && mkdir -p $(BUILD)/lockstep-bad-src
+	cp -r rtl sim tb design.json $(BUILD)/lockstep-bad-src/
+	patch -s -d $(BUILD)/lockstep-bad-src -p1 < tests/cases/lockstep_ring_reset_bad.patch
+	! bash tests/lockstep/run.sh $(LOCKSTEP_GOLD) $(BUILD)/lockstep-bad-src $(BUILD)/lockstep-bad
+	grep -q 'LOCKSTEP MISMATCH .* ring_out_data' $(BUILD)/lockstep-bad/logs/*.log
 
 gate-enables:
 	EQUIV_ROOT=. yosys -q -c tests/equiv/gate_enables.tcl
