@@ -408,27 +408,31 @@ module hfe_ctx_ctrl
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The checks also rest while the reset pin is low. The core reset follows
+  // the pin three cycles later, and after power-up the registers hold
+  // anything until then. The pin is read by name, so that the checks add
+  // no port.
   for (genvar i = 0; i < 4; i++) begin : g_check
     for (genvar j = i + 1; j < 4; j++) begin : g_pair
-      one_entry_per_flow: assert property (@(posedge clk) disable iff (!rst_n)
+      one_entry_per_flow: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
         !(buf_valid[i] && buf_valid[j] && (buf_flow[i] == buf_flow[j])));
     end
-    no_drain_under_fetch: assert property (@(posedge clk) disable iff (!rst_n)
+    no_drain_under_fetch: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
       !(drain[i] && ((r1_valid && r1_fetch && (r1_flow == buf_flow[i]))
                   || (r2_slot && r2_fetch && (r2_flow == buf_flow[i])))));
   end
 
   // Registered one cycle ahead, so the first clock edge after power-up,
   // with its random state, is not checked.
-  hit_formed_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+  hit_formed_ahead: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
     1'b1 |=> r2_hit == (buf_valid & {buf_flow[3] == r2_flow, buf_flow[2] == r2_flow,
                             buf_flow[1] == r2_flow, buf_flow[0] == r2_flow}));
 
-  hold_formed_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+  hold_formed_ahead: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
     1'b1 |=> wb_block == (r5_valid && r5_wb && (&buf_valid) && !(|wb_hit)));
 
   for (genvar i = 0; i < 4; i++) begin : g_check_bank
-    no_read_and_drain: assert property (@(posedge clk) disable iff (!rst_n)
+    no_read_and_drain: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
       !(drain[i] && bank_rd[buf_flow[i][1:0]]));
   end
 

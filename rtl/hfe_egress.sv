@@ -140,7 +140,11 @@ module hfe_egress
   // ---------------------------------------------------------------------------
   assign m_rec_valid = rec_valid & {LANES{port_en}};
 
-  skid_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks also rest while the reset pin is low. The core reset follows
+  // the pin three cycles later, and after power-up the registers hold
+  // anything until then. The pin is read by name, so that the checks add
+  // no port.
+  skid_bound: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
     !(skid_push && !skid_pop && (skid_count == 2'd2)));
 
   for (genvar k = 0; k < LANES; k++) begin : g_rec_mask

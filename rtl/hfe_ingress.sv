@@ -160,7 +160,11 @@ module hfe_ingress
     end
   end
 
-  skid_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks also rest while the reset pin is low. The core reset follows
+  // the pin three cycles later, and after power-up the registers hold
+  // anything until then. The pin is read by name, so that the checks add
+  // no port.
+  skid_bound: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
     !(skid_push && !skid_pop && (skid_count == 2'd2)));
 
   // Every accepted beat is written into the free slot straight from the

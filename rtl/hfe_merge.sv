@@ -336,9 +336,13 @@ module hfe_merge
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The checks also rest while the reset pin is low. The core reset follows
+  // the pin three cycles later, and after power-up the registers hold
+  // anything until then. The pin is read by name, so that the checks add
+  // no port.
   // A beat that did not fetch continues its flow's previous beat, which must
   // still be in R3 or in the history.
-  continuation_found: assert property (@(posedge clk) disable iff (!rst_n)
+  continuation_found: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
     !(advance_r3 && in_valid && !in_cmd && !in_fetch && !sel_forward && !sel_recent && (sel_history == '0)));
 
 endmodule
