@@ -119,7 +119,7 @@ equiv:
 	bash tests/equiv/run.sh $(EQUIV_GOLD) $(BUILD)/equiv
 
 equiv-bad:
-	-bash tests/equiv/run.sh $(EQUIV_GOLD) $(BUILD)/equiv-bad tests/cases/equiv_beat_hold_missing.patch
+	-bash tests/equiv/run.sh $(EQUIV_GOLD) $(BUILD)/equiv-bad tests/cases/equiv_r3_tag_inverted.patch
 	grep -Eq 'are unproven|[1-9][0-9]* unproven' $(BUILD)/equiv-bad/status.txt
 
 # Lock-step bench runs of the working tree's RTL against a commit's: every
