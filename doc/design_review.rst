@@ -124,7 +124,9 @@ run is in the README.
 Run r13's record, scripts and layout picture were reviewed after the run
 for the closure work and for the hand-off. The findings are numbered
 R13-1 to R13-6 for closure and H-1 and H-2 for the hand-off; T-1 and
-T-2 were found afterwards by the analysis of trials. The covering trials are
+T-2 were found afterwards by the analysis of trials, and P-1 to P-3 by
+the lock-step runs and seed sweeps of run r23 (P-4 while checking
+P-1). The covering trials are
 those of run r14 unless the column says otherwise.
 
 .. list-table:: Table 3. Review of run r13
@@ -138,8 +140,8 @@ those of run r14 unless the column says otherwise.
    * - R13-1
      - serious
      - the enables of the R3 clock gates (merge ``u_cg_ctl``, ``u_cg_beat``, ``u_cg_ctx``, header ``u_cg_class``) wait for the header's re-pass decision of the same cycle and miss setup at the gate's early clock pin (-134.5 ps at SS)
-     - open. The third RTL change (gates on ``advance_back``, hold muxes on ``r3_repass``) was proven equivalent and then withdrawn: 715 hold muxes made the R3 window registers the worst class. The re-pass decision must move a stage earlier. Not started; considered after run r17, without a run: two R3 banks taking turns (the waiting slot's registers become the second bank, a registered pointer picks the bank in R3, the late decision only moves the pointer) would take every late enable off the gates without hold muxes, but put a two-way select with a registered select on every window read, the pass loop's own length select among them (``len_hot`` -54.2 ps in r17), and double the R3 window registers; r17's worst sign-off path has 130 ps between the pass state's clock pin and the gate copy's; the ECO's SLVT gate copies take a few picoseconds off the gate's setup and leave that lead (trial F of run r20); after run r21's ECO stage the class is still the worst at sign-off, -47.7 ps on 11 endpoints, with the header's pass loop next (-22.4 ps, 60 endpoints)
-     - ``make equiv`` (12,980 register pairs proven against run r13's RTL), its faulty copy, ``make gate-enables`` (fails on the current RTL, listing the four gates), trials s5rtl and s5int; an independent review of the change from the specification and the change alone (no functional finding, timing gain unproven; lock-step RTL compare of four bench tests with no mismatch); run r17 (RTL change 4: the class is still the worst at sign-off, -81.8 ps on 20 endpoints); trials M4 and T3 of run r18 (small copies cut the gate lead to about 50 ps without moving the class; copies on one clock arrival: -95.1 to -91.0 ps after the tree)
+     - open. The third RTL change (gates on ``advance_back``, hold muxes on ``r3_repass``) was proven equivalent and then withdrawn: 715 hold muxes made the R3 window registers the worst class. The re-pass decision must move a stage earlier. Not started; considered after run r17, without a run: two R3 banks taking turns (the waiting slot's registers become the second bank, a registered pointer picks the bank in R3, the late decision only moves the pointer) would take every late enable off the gates without hold muxes, but put a two-way select with a registered select on every window read, the pass loop's own length select among them (``len_hot`` -54.2 ps in r17), and double the R3 window registers; r17's worst sign-off path has 130 ps between the pass state's clock pin and the gate copy's; the ECO's SLVT gate copies take a few picoseconds off the gate's setup and leave that lead (trial F of run r20); after run r21's ECO stage the class is still the worst at sign-off, -47.7 ps on 11 endpoints, with the header's pass loop next (-22.4 ps, 60 endpoints); run r23 tried the two banks (the R3 slot written into the bank that R3 does not use as it leaves R2, with its context lookup; every R3 read behind a two-way select on the bank pointer): equal at every port in lock-step runs and passing the function checks, but the select in front of the pass loop cost 142.7 to 295.4 ps at placement, and after the tree the version with pointer copies missed by 126 ps more than main on twice the endpoints; withdrawn. Keeping the bank choice out of the loop (the length position kept for each bank) exceeded the starting utilization (0.4718)
+     - ``make equiv`` (12,980 register pairs proven against run r13's RTL), its faulty copy, ``make gate-enables`` (fails on the current RTL, listing the four gates), trials s5rtl and s5int; an independent review of the change from the specification and the change alone (no functional finding, timing gain unproven; lock-step RTL compare of four bench tests with no mismatch); run r17 (RTL change 4: the class is still the worst at sign-off, -81.8 ps on 20 endpoints); trials M4 and T3 of run r18 (small copies cut the gate lead to about 50 ps without moving the class; copies on one clock arrival: -95.1 to -91.0 ps after the tree); run r23 (versions B1 to B4: lock-step runs, function checks, ``make gate-enables`` passing on the banks and failing on a faulty copy, an independent review with no functional finding, placement and tree figures)
    * - R13-2
      - serious
      - 347 ps of insertion delay and 89 ps of skew at SS, paid through the timing derates on every path
@@ -185,3 +187,23 @@ those of run r14 unless the column says otherwise.
      - the sustained workload has no more than three field ends in a window, unlike the classifier's full beats
      - bench run ``full_beats`` with a stated NVMe/TCP and RoCEv2 mix (specification 4.5), figure ``full_beat_rate_pct``, not a goal
      - ``full_beats`` (91.74% of offered cycles, 4.15% of beats with extra passes); its faulty pass count fails
+   * - P-1
+     - moderate
+     - found by run r23's lock-step probe, not by a review: with random start values the assertions of the merge unit and the context control fired before the core reset had acted, since it reaches them three cycles after the pin (reset test, seeds 12, 13, 15, 26, 27, 47, 48, 49 and 56 of 11 to 60)
+     - every assertion also rests while the reset pin is low, read by its name in the top level so that no port is added; synthesis leaves assertions out, and its netlist is unchanged
+     - the reset test over seeds 11 to 60 with random start values: all 50 pass; sign-off's function checks; the synthesized netlist compared with run r21's
+   * - P-2
+     - moderate
+     - found by run r23's probe: the bench's model took write-backs as drained after 120 idle cycles at the ports, which a context initialization does not restart, so after a core reset it dropped a flow whose context the specification keeps (reset test, seeds 13 and 22)
+     - the idle count restarts behind each context initialization frame in the tests that track the banks
+     - the reset test over seeds 11 to 60; handshake seeds 20 to 29; sign-off's bench, coverage and mutants with unchanged figures
+   * - P-3
+     - minor
+     - found by run r23's probe: a ring node that resets ``ring_out_data`` to 8'h01 passes the bench, since the byte shows only outside a frame during a ring reset
+     - open: the specification gives no value for the data byte outside a frame, so the bench has no check of it; ``make lockstep-bad`` uses the copy as its faulty input
+     - ``make lockstep-bad`` (fails as it must)
+   * - P-4
+     - minor
+     - found while checking P-1: the faulty copy of ``make equiv-bad`` patched the withdrawn third RTL change and no longer applied, so the target failed without showing the proof fail
+     - a faulty copy with ``r3_tag`` inverted, which applies to the current RTL
+     - ``make equiv`` (12,980 pairs proven against its reference) and ``make equiv-bad`` (one pair unproven, as it must)

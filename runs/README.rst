@@ -43,6 +43,7 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r20    timing ECO       3          -52.9       -1.98        -0.6      --        --      71,949 / --       ``r20_eco_trials.rst``
    r21    sign-off         3          -47.7       -0.95        +0.6      0         0       71,801 / 10,537   ``r21_eco_signoff.rst``
    r22    timing ECO       3          -53.0       -0.92        +0.5      --        --      71,963 / --       ``r22_eco_wire_trials.rst``
+   r23    clock tree       3          -280.4      -101.4       --        --        --      60,004 / 8,198    ``r23_r3_bank_trials.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -142,3 +143,10 @@ analysis of the descriptor and R4 paths (P), the whole stage (E5, the
 row: OpenROAD's figures on the stage's extraction, hold at FF), and the
 trials that found and fixed the stage's loss of wires (W, T1 to T4, S2;
 ``73c4f57``).
+
+r23 is a set of RTL trials of R3 as two register banks (review item
+R13-1), taken through placement, and one of them through the tree
+stage's tree. Its row gives that version (B3) before the tree stage's
+repair, with synthesis cells and area of the last version (B4). The
+change was withdrawn; main's RTL gained only the assertions' guard on
+the reset pin and its bench the fix of its drain tracking.

@@ -63,12 +63,20 @@ What remains is the R3 gate enables (-47.7 ps, 11 endpoints) and the
 header's pass loop (`len_hot`, -22.4 ps, 60 endpoints): the gate lead
 of about 110 ps and the gate's 50 ps setup on a loop from the R3
 registers through the header's re-pass decision back to their own
-gates. The re-pass decision a stage earlier in the RTL is the remaining
-fix. Trial L2 of run r20 (gate copies driving their leaf buffers) kept
-13 to 17 ps on the worst path during the tree stage's repair and was
-stopped before its end; trial C of run r22 (clock flavour swaps) gained
-1.8 ps before any repair at about 45 s a try and was stopped. Neither is
-in main.
+gates. Run r23 tried R3 as two register banks, so that no gate waits for
+that decision (`runs/r23_r3_bank_trials.rst`). The banks were equal to
+main at every port in lock-step runs and passed the function checks,
+but the bank select in front of the pass loop cost 143 to 295 ps at
+placement, and the change was withdrawn. Trial L2 of run r20 (gate
+copies driving their leaf buffers) kept 13 to 17 ps on the worst path
+during the tree stage's repair and was stopped before its end; trial C
+of run r22 (clock flavour swaps) gained 1.8 ps before any repair at
+about 45 s a try and was stopped. Neither is in main.
+
+Since r21, main's RTL has changed only in its assertions, which now
+also rest while the reset pin is low (review item P-1), and the bench
+in its drain tracking (P-2). Synthesis of the changed RTL gives r21's
+netlist, so r21's figures stand for it.
 
 The RTL was frozen at commit `c9dd937` with the outline fixed at a
 187.920 x 207.360 um core (192.240 x 211.680 um die, specification
@@ -118,9 +126,12 @@ setup target has now been missed by more than three different attempts
 (r13's RTL change and repairs after the tree; r14's tree trials, third
 RTL change and ECO repair; r16's buffering, gate copy and repair
 trials; r17 with RTL change 4 and r18's clock tree trials; r19 with
-those tree changes; r21 with the timing ECO stage), each recorded with
+those tree changes; r21 with the timing ECO stage; r23 with R3 as two
+register banks), each recorded with
 its cause. The best figure is r21's -47.7 ps. The next step is the
-re-pass decision a stage earlier in the RTL for the R3 gate enables and
+re-pass decision out of the R3 gate enables' cone without a select on
+the pass loop (run r23's banks with the length position kept for each
+bank, within the starting utilization) for the R3 gate enables and
 the header's pass loop; the gate copies on their leaf buffers (trial
 L2) would take some of the gate lead.
 
@@ -135,7 +146,8 @@ repository.
 | Yosys with `read_slang` | synthesis |
 | OpenROAD | floorplan, grid, placement, scan stitching, clock tree, routing, views |
 | KLayout | GDS streaming (the platform's `def2stream.py`) and the layout picture |
-| Verilator | testbench |
+| Verilator | testbench, lock-step runs |
+| jq | lock-step runs (reads `design.json`) |
 | Icarus Verilog | four-state reset simulation and scan shift simulation |
 | rumur | protocol models (`make model`, outside CI) |
 
@@ -174,6 +186,7 @@ cores and the flow the rest.
 | `make check-clock-tree` | insertion delay, skew, gate lead and SRAM clock arrivals of the final database at SS, TT and FF against specification section 10.5 (`make check-clock-tree-bad` shows it failing on a faulty copy) |
 | `make views-check` | standalone SDC views and Liberty models timed against the flat block, and the hand-off check of approved cells and reserved M7 tracks on the final database, netlist and abstract (`make views-check-bad` shows each failing on its faulty input) |
 | `make equiv` | register-paired induction proof of the RTL against a reference commit (`EQUIV_GOLD`); `make equiv-bad` shows it failing on a faulty copy |
+| `make lockstep` | sign-off's bench runs with the working tree's RTL and a commit's (`LOCKSTEP_GOLD`, default `HEAD`) side by side, every output port compared in every cycle (`make lockstep-bad` shows it failing on a faulty copy) |
 | `make gate-enables` | lists every clock gate whose enable has the header's re-pass decision in its fan-in, and fails if there is one (it fails on the current RTL) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets (chains traced port to port) |
 | `make scan-shift-sim` | a pattern flushed through every chain of a netlist (Icarus) |
