@@ -67,7 +67,9 @@ gates. Run r23 tried R3 as two register banks, so that no gate waits for
 that decision (`runs/r23_r3_bank_trials.rst`). The banks were equal to
 main at every port in lock-step runs and passed the function checks,
 but the bank select in front of the pass loop cost 143 to 295 ps at
-placement, and the change was withdrawn. Trial L2 of run r20 (gate
+placement; with the select off the loop, the second bank's registers
+on the same byte picks still cost about 97 ps and broke the starting
+utilization (0.4799). The change was withdrawn. Trial L2 of run r20 (gate
 copies driving their leaf buffers) kept 13 to 17 ps on the worst path
 during the tree stage's repair and was stopped before its end; trial C
 of run r22 (clock flavour swaps) gained 1.8 ps before any repair at
@@ -128,12 +130,10 @@ RTL change and ECO repair; r16's buffering, gate copy and repair
 trials; r17 with RTL change 4 and r18's clock tree trials; r19 with
 those tree changes; r21 with the timing ECO stage; r23 with R3 as two
 register banks), each recorded with
-its cause. The best figure is r21's -47.7 ps. The next step is the
-re-pass decision out of the R3 gate enables' cone without a select on
-the pass loop (run r23's banks with the length position kept for each
-bank, within the starting utilization) for the R3 gate enables and
-the header's pass loop; the gate copies on their leaf buffers (trial
-L2) would take some of the gate lead.
+its cause. The best figure is r21's -47.7 ps. The next step is to take
+the re-pass decision out of the R3 gate enables' cone at a lower cost
+than run r23's banks; the gate copies on their leaf buffers (trial L2)
+would take some of the gate lead.
 
 ## Tools
 
