@@ -200,8 +200,8 @@ those of run r14 unless the column says otherwise.
    * - P-3
      - minor
      - found by run r23's probe: a ring node that resets ``ring_out_data`` to 8'h01 passes the bench, since the byte shows only outside a frame during a ring reset
-     - open: the specification gives no value for the data byte outside a frame, so the bench has no check of it; ``make lockstep-bad`` uses the copy as its faulty input
-     - ``make lockstep-bad`` (fails as it must)
+     - the interface specification, section 3, gives the data byte outside a frame: the ``ring_in_data`` byte of the cycle before, and 0 while the ring reset holds the node, with the edges counted from each reset pin; the bench compares ``ring_out_data`` with that value at every ``ring_clk`` edge where ``ring_out_frame`` is low
+     - sign-off's bench (12 of 12 runs pass, 27.3 s of simulation against the 40 s budget); the same bench with ``tests/cases/lockstep_ring_reset_bad.patch`` applied (every run fails at ring cycle 9 with ``ring_out_data 01 outside a frame, expected 00``); coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, 17 of 20 in control), both unchanged
    * - P-4
      - minor
      - found while checking P-1: the faulty copy of ``make equiv-bad`` patched the withdrawn third RTL change and no longer applied, so the target failed without showing the proof fail

@@ -129,6 +129,13 @@ While both resets are asserted, the node passes frames and marks those
 addressed to it busy. During a ring reset alone, the frame in passage is
 cut and the rest of it is dropped until ``ring_in_frame`` falls.
 
+A byte that enters outside a frame leaves unchanged on ``ring_out_data``
+one ``ring_clk`` cycle later, with ``ring_out_frame`` = 0, and so does the
+dropped rest of a cut frame. During a ring reset, ``ring_out_data`` is 0
+from the fourth ``ring_clk`` edge after ``ring_rst_n`` falls until the
+fourth edge after it rises, except from the third edge after ``rst_n``
+falls until the third edge after it rises, when the node passes bytes.
+
 4. Registers reached over the ring
 ==================================
 

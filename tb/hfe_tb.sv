@@ -414,10 +414,13 @@ module hfe_tb;
   int       prev_core_low_ring = 0;
   bit       ring_reset_seen = 0;
   bit       cut_open = 0;
+  logic [3:0] ring_pin_hist = '0;
+  logic [2:0] core_pin_hist = '0;
   event     frame_start;
 
   always @(posedge ring_clk) begin
     bit disturbed;
+    logic [7:0] out_expected;
     rcycle = rcycle + 1;
     if (!ring_rst_n) begin
       ring_low = ring_low + 1;
@@ -449,6 +452,13 @@ module hfe_tb;
          (ring_reset_seen && ring_since_rise >= 1 && ring_since_rise <= 3 &&
           core_quiet_ring > ring_since_rise + ring_pulse + 8)))
       fail($sformatf("ring cycle %0d: ring_out_frame high while the ring node is in reset (ring reset low for %0d cycles, released %0d cycles ago)", rcycle, ring_low, ring_since_rise));
+
+    // Data byte outside a frame. The node loads 0 while the ring reset,
+    // three flops behind its pin, is low and the core reset, two flops
+    // behind, is high. The byte read here was loaded at the previous edge.
+    out_expected = (!ring_pin_hist[3] && core_pin_hist[2]) ? 8'h00 : prev_in_data;
+    if (model != null && ring_armed && ring_out_frame === 1'b0 && ring_out_data !== out_expected)
+      fail($sformatf("ring cycle %0d: ring_out_data %02h outside a frame, expected %02h", rcycle, ring_out_data, out_expected));
 
     if (debug_ring && (ring_in_frame || ring_out_frame))
       $display("ringedge %0d: in %b %02h out %b %02h", rcycle, ring_in_frame, ring_in_data, ring_out_frame, ring_out_data);
@@ -486,6 +496,8 @@ module hfe_tb;
     prev_in_frame = ring_in_frame;
     prev_in_data = ring_in_data;
     prev_core_low_ring = core_low_ring;
+    ring_pin_hist = {ring_pin_hist[2:0], ring_rst_n};
+    core_pin_hist = {core_pin_hist[1:0], rst_n};
   end
 
   // ----------------------------------------------------------------
