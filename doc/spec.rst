@@ -783,14 +783,25 @@ the trunk buffer (in run r17 the reset synchronizer's clock pin had
 70.8 ps of slew at TT). Such a register is moved to the nearest leaf net
 below the same port or clock gate.
 
-The R3 loop is given one planned skew. The copies of the gates whose
-enables wait for the header's re-pass decision (R3 beat, context,
+The R3 loop has a clock branch of its own. The copies of the gates
+whose enables wait for the header's re-pass decision (R3 beat, context,
 control and class) and of the pass state's gate launch into each
-other's enables, so their clock pins are put on one arrival, the latest
-among them, with LVT buffers on the earlier copies' clock pins. This
-moves their registers later than the other gated registers by up to
-the spread it removes (47 ps on run r17's tree), which the paths into
-the R3 window and pass registers gain and the paths out of them pay.
+other's enables and into the pass state, so both clocks of every path
+in that loop come through these copies. On the tree builder's tree the
+copies hung on leaves of different trunk branches, and on run r21's
+worst path the two clocks parted at the root buffer, so the derates
+counted on all but the first 109 ps of both insertion delays and the
+common-path credit was 12.5 ps. The copies are therefore taken off the
+builder's nets and driven from one root buffer at their centroid,
+through one BUFx12 for each quarter of their area, and the root is fed
+by a chain of BUFx12 cells from the deepest trunk net above at least
+half of the copies. The loop's common path then ends at the root. The
+chain starts one trunk level higher while the copies' registers arrive
+later than the registers of the latest copy did on the builder's tree,
+and is lengthened until they reach that arrival. This keeps the loop's
+planned skew: its registers sit later than the other gated registers by
+about 25 ps, which the paths into the R3 window and pass registers gain
+and the paths out of them pay.
 
 The nine SRAM clock pins (25 fF each) are taken off the net while the
 tree is built, since the tree builder would otherwise give them a

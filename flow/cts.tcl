@@ -410,20 +410,23 @@ puts "Register tree: $trimmed chain buffers removed"
 detailed_placement
 
 # ==================================================================
-# R3 gate copies on one clock arrival
+# R3 loop clock branch
 # ==================================================================
 
 # The copies of the gates whose enables wait for the header's re-pass
-# decision (R3 beat, context, control and class) and of the pass state's
-# gate are put on the latest clock arrival among them, so that a path
-# from the registers below one copy to the enable of another does not
-# pay the difference of their clock pins (41 ps on run r17's worst
-# gate path). Each earlier copy gets LVT buffers on its clock pin, one
-# at a time, while it is short of the target by more than half of what
-# its last buffer added. In trial T3 of run r18 the 16 copies went from
-# 340.9-387.6 to 374.0-394.9 ps with 14 buffers, and after the stage's
-# repair setup was -91.0 ps with 293 failing endpoints (-5.7 ns) against
-# -95.1 ps, 353 and -7.0 ns without it (trial T2).
+# decision (R3 beat, context, control and class) and of the pass
+# state's gate form one timing loop with their registers. In run r21 the
+# loop's launch and capture clocks parted as high as the clock root, so
+# the 5% derate counted on nearly all of both insertion delays, with a
+# common-path credit of 12.5 ps on the worst path. The copies therefore
+# get a branch of their own: a buffer beside the deepest trunk net above
+# at least half of them, a chain to their centroid, a root buffer there,
+# and one buffer for each quarter of their area, so that the loop's
+# clock paths are common down to the root. The branch starts higher up
+# the trunk while the copies' registers come later than the registers
+# of the latest copy did on the tree builder's tree, and the chain is
+# then made long enough to bring them to that arrival, as the planned
+# skew of run r18's trial T3 did.
 set r3_prefixes {u_merge.u_cg_beat.u_icg u_merge.u_cg_ctx.u_icg u_merge.u_cg_ctl.u_icg u_header.u_cg_class.u_icg u_header.u_cg_pass.u_icg}
 set r3_copies {}
 foreach inst [$block getInsts] {
@@ -432,54 +435,229 @@ foreach inst [$block getInsts] {
         if {$name eq $p || [string match ${p}_* $name]} { lappend r3_copies $inst }
     }
 }
+if {[llength $r3_copies] == 0} {
+    error "no R3 gate copies found"
+}
 proc hfe_ck_arrival {inst} {
     return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
 }
-estimate_parasitics -placement
-set target 0.0
-foreach inst $r3_copies {
-    set target [expr {max($target, [hfe_ck_arrival $inst])}]
-}
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set added 0
-set step [dict create]
-foreach inst $r3_copies {
-    puts [format "R3 gate copy: %s clock %.1f ps before" [$inst getName] [hfe_ck_arrival $inst]]
-    dict set step [$inst getName] 25.0
-}
-# one buffer at a time on each copy still short of the target by more
-# than half the delay that its last buffer added
-for {set round 0} {$round < 6} {incr round} {
-    set before [dict create]
-    foreach inst $r3_copies {
-        set a [hfe_ck_arrival $inst]
-        if {$target - $a <= [dict get $step [$inst getName]] / 2.0} { continue }
-        dict set before [$inst getName] $a
-        set ck [$inst findITerm CLK]
-        set box [$inst getBBox]
-        set net_in [$ck getNet]
-        set buf [odb::dbInst_create $block $delay_master "clkbuf_r3_$added"]
-        set net [odb::dbNet_create $block "clknet_r3_$added"]
-        $net setSigType CLOCK
-        $ck disconnect
-        [$buf findITerm A] connect $net_in
-        [$buf findITerm Y] connect $net
-        $ck connect $net
-        $buf setLocation [$box xMin] [$box yMin]
-        $buf setPlacementStatus PLACED
-        incr added
+# clock pins of the registers below a net, through buffers
+proc hfe_regs_below {net} {
+    set found {}
+    foreach it [$net getITerms] {
+        if {![$it isInputSignal]} { continue }
+        set inst [$it getInst]
+        set master [$inst getMaster]
+        if {[hfe_is_buffer $inst]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend found {*}[hfe_regs_below $out] }
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend found "[$inst getName]/[[$it getMTerm] getName]"
+        }
     }
-    if {[dict size $before] == 0} { break }
+    return $found
+}
+proc hfe_r3_median {copies} {
+    set values {}
+    foreach inst $copies {
+        foreach pin [hfe_regs_below [[$inst findITerm GCLK] getNet]] {
+            set a [get_property [get_pins $pin] arrival_max_rise]
+            if {$a ne "" && $a < 1e6} { lappend values $a }
+        }
+    }
+    return [hfe_median $values]
+}
+# clock nets above a pin, from its own net up to the port
+proc hfe_clock_ancestors {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        lappend nets $net
+        if {[llength [$net getBTerms]] > 0} { break }
+        set drv [$net getFirstOutput]
+        if {$drv eq "NULL" || ![hfe_is_buffer [$drv getInst]]} { break }
+        set net [[[$drv getInst] findITerm A] getNet]
+    }
+    return $nets
+}
+# a clock buffer left without loads is taken out, and so on upward
+proc hfe_drop_dangling {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} { return }
+        foreach it [$net getITerms] {
+            if {[$it isInputSignal]} { return }
+        }
+        set drv [$net getFirstOutput]
+        if {$drv eq "NULL"} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst [$drv getInst]
+        if {![hfe_is_buffer $inst]} { return }
+        set up [[$inst findITerm A] getNet]
+        puts "R3 branch: [$inst getName] left without loads, removed"
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $up
+    }
+}
+
+estimate_parasitics -placement
+lassign [hfe_tree_medians $block] ungated_med gated_med
+set before_med [hfe_r3_median $r3_copies]
+# the registers of the latest copy set the target
+set r3_target 0.0
+foreach inst $r3_copies {
+    set copy_med [hfe_r3_median [list $inst]]
+    set r3_target [expr {max($r3_target, $copy_med)}]
+    puts [format "R3 gate copy: %s clock %.1f ps, its registers %.1f ps before" [$inst getName] [hfe_ck_arrival $inst] $copy_med]
+}
+puts [format "R3 branch: copies' registers median %.1f ps before, latest copy's %.1f ps, gated median %.1f ps" $before_med $r3_target $gated_med]
+
+# the deepest trunk net above at least half of the copies
+set above [dict create]
+set depth_of [dict create]
+foreach inst $r3_copies {
+    set nets [hfe_clock_ancestors [$inst findITerm CLK]]
+    set n [llength $nets]
+    for {set i 0} {$i < $n} {incr i} {
+        set net [lindex $nets $i]
+        dict incr above [$net getName]
+        dict set depth_of [$net getName] [expr {$n - 1 - $i}]
+    }
+}
+set source NULL
+set source_depth -1
+dict for {name count} $above {
+    if {2 * $count >= [llength $r3_copies] && [dict get $depth_of $name] > $source_depth} {
+        set source [$block findNet $name]
+        set source_depth [dict get $depth_of $name]
+    }
+}
+if {$source eq "NULL"} {
+    error "R3 branch: no clock net above half of the copies"
+}
+puts "R3 branch: source net [$source getName] (depth $source_depth, above [dict get $above [$source getName]] of [llength $r3_copies] copies)"
+
+# the copies' clock pins onto the root net
+set buf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set cx 0
+set cy 0
+foreach inst $r3_copies {
+    lassign [$inst getLocation] x y
+    set cx [expr {$cx + $x}]
+    set cy [expr {$cy + $y}]
+}
+set cx [expr {$cx / [llength $r3_copies]}]
+set cy [expr {$cy / [llength $r3_copies]}]
+set root [odb::dbInst_create $block $buf_master clkbuf_r3_root]
+set root_net [odb::dbNet_create $block clknet_r3_root]
+$root_net setSigType CLOCK
+[$root findITerm Y] connect $root_net
+$root setLocation $cx $cy
+$root setPlacementStatus PLACED
+# The root drives one buffer for each quarter of the copies' area (about
+# four copies each), so that the copies' clock pins see a sharp edge:
+# with the root driving all 16 copies, the gates' setup time rose by 11
+# ps and their clock to output by about 20 ps in trial A of this change.
+set groups [dict create]
+foreach inst $r3_copies {
+    lassign [$inst getLocation] x y
+    dict lappend groups [expr {($x >= $cx ? 1 : 0) + ($y >= $cy ? 2 : 0)}] $inst
+}
+set old_nets {}
+dict for {quarter members} $groups {
+    set gx 0
+    set gy 0
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set gx [expr {$gx + $x}]
+        set gy [expr {$gy + $y}]
+    }
+    set sub [odb::dbInst_create $block $buf_master clkbuf_r3_sub_$quarter]
+    set sub_net [odb::dbNet_create $block clknet_r3_sub_$quarter]
+    $sub_net setSigType CLOCK
+    [$sub findITerm A] connect $root_net
+    [$sub findITerm Y] connect $sub_net
+    $sub setLocation [expr {$gx / [llength $members]}] [expr {$gy / [llength $members]}]
+    $sub setPlacementStatus PLACED
+    foreach inst $members {
+        set ck [$inst findITerm CLK]
+        lappend old_nets [[$ck getNet] getName]
+        $ck disconnect
+        $ck connect $sub_net
+    }
+    puts "R3 branch: [llength $members] copies on clkbuf_r3_sub_$quarter"
+}
+foreach name [lsort -unique $old_nets] {
+    if {$name eq [$source getName]} { continue }
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { hfe_drop_dangling $net }
+}
+
+# the first chain buffer beside the source net's driver, the others and
+# the root at the centroid
+set drv [[$source getFirstOutput] getInst]
+lassign [$drv getLocation] sx sy
+set head [odb::dbInst_create $block $buf_master clkbuf_r3_chain_0]
+set head_net [odb::dbNet_create $block clknet_r3_chain_0]
+$head_net setSigType CLOCK
+[$head findITerm A] connect $source
+[$head findITerm Y] connect $head_net
+[$root findITerm A] connect $head_net
+$head setLocation $sx $sy
+$head setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+set chain 1
+set last_step 30.0
+# start higher up the trunk while the copies' registers come late
+for {set round 0} {$round < 6} {incr round} {
+    set med [hfe_r3_median $r3_copies]
+    puts [format "R3 branch: from %s, copies' registers median %.1f ps against %.1f" [$source getName] $med $r3_target]
+    if {$med - $r3_target <= $last_step / 2.0} { break }
+    set drv [$source getFirstOutput]
+    if {$drv eq "NULL" || ![hfe_is_buffer [$drv getInst]]} { break }
+    set parent [[[$drv getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} { break }
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $parent
+    set source $parent
+    set pdrv [$parent getFirstOutput]
+    if {$pdrv ne "NULL"} {
+        lassign [[$pdrv getInst] getLocation] sx sy
+        $head setLocation $sx $sy
+        $head setPlacementStatus PLACED
+    }
     detailed_placement
     estimate_parasitics -placement
-    dict for {name a} $before {
-        dict set step $name [expr {[hfe_ck_arrival [$block findInst $name]] - $a}]
-    }
+}
+# then one more buffer in front of the root while they come early
+for {set round 0} {$round < 10} {incr round} {
+    set med [hfe_r3_median $r3_copies]
+    puts [format "R3 branch: %d chain buffers, copies' registers median %.1f ps against %.1f" $chain $med $r3_target]
+    if {$r3_target - $med <= $last_step / 2.0} { break }
+    set in_net [[$root findITerm A] getNet]
+    set buf [odb::dbInst_create $block $buf_master clkbuf_r3_chain_$chain]
+    set net [odb::dbNet_create $block clknet_r3_chain_$chain]
+    $net setSigType CLOCK
+    [$root findITerm A] disconnect
+    [$buf findITerm A] connect $in_net
+    [$buf findITerm Y] connect $net
+    [$root findITerm A] connect $net
+    $buf setLocation $cx $cy
+    $buf setPlacementStatus PLACED
+    incr chain
+    detailed_placement
+    estimate_parasitics -placement
+    set last_step [expr {[hfe_r3_median $r3_copies] - $med}]
 }
 foreach inst $r3_copies {
-    puts [format "R3 gate copy: %s clock %.1f ps against %.1f" [$inst getName] [hfe_ck_arrival $inst] $target]
+    puts [format "R3 gate copy: %s clock %.1f ps" [$inst getName] [hfe_ck_arrival $inst]]
 }
-puts "R3 gate copies: $added buffers added"
+puts [format "R3 branch: from %s, %d chain buffers and the root, copies' registers median %.1f ps against %.1f" \
+    [$source getName] $chain [hfe_r3_median $r3_copies] $r3_target]
 
 write_db $out_dir/4_1_tree.odb
 
@@ -541,14 +719,23 @@ foreach inst [$block getInsts] {
 }
 # (the database flag that set_dont_touch sets; names with brackets are
 # not found by get_cells)
+set hfe_clock_names {}
 foreach inst $hfe_clock_cells {
     $inst setDoNotTouch 1
+    lappend hfe_clock_names [$inst getName]
 }
 puts "Clock cells kept out of the setup repair: [llength $hfe_clock_cells]"
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 10 -max_passes 10 -skip_last_gasp -verbose
-foreach inst $hfe_clock_cells {
-    $inst setDoNotTouch 0
+# The cells are found again by name rather than through handles kept
+# across the repair: in run r24 the first tree stage with the R3 branch
+# stopped at the next command with an error that its call cannot raise
+# (STA-0564 in detailed_placement).
+foreach name $hfe_clock_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setDoNotTouch 0
+    }
 }
 detailed_placement
 

@@ -75,10 +75,24 @@ during the tree stage's repair and was stopped before its end; trial C
 of run r22 (clock flavour swaps) gained 1.8 ps before any repair at
 about 45 s a try and was stopped. Neither is in main.
 
+Run r24 (`runs/r24_r3_clock_branch.rst`) gives the R3 gate copies a
+clock branch of their own in the tree stage, in place of run r18's
+per-copy buffers: on r21's worst path the launch and capture clocks
+parted at the clock root, so the 5% derates counted on nearly both
+whole insertion delays. With the branch the loop's clocks are common
+down to the branch root. From r21's placement, the tree stage ended at
+-65.3 ps (270 failing endpoints, -3.58 ns) against r21's -91.0 ps (316,
+-5.85 ns), with the R3 gate enables at -65.3 against -91.0 ps and the
+pass loop at -28.7 against -49.2 ps (placement parasitics). The change
+is in main, but no complete run has been made with it yet, so every
+sign-off figure here is still r21's, made with the old tree stage.
+
 Since r21, main's RTL has changed only in its assertions, which now
-also rest while the reset pin is low (review item P-1), and the bench
-in its drain tracking (P-2). Synthesis of the changed RTL gives r21's
-netlist, so r21's figures stand for it.
+also rest while the reset pin is low (review item P-1). The bench has
+changed in its drain tracking (P-2) and now checks the ring data byte
+outside a frame, which the interface specification gives in its
+section 3 (P-3). Synthesis of the changed RTL gives r21's netlist, so
+r21's figures stand for it.
 
 The RTL was frozen at commit `c9dd937` with the outline fixed at a
 187.920 x 207.360 um core (192.240 x 211.680 um die, specification
@@ -129,11 +143,11 @@ setup target has now been missed by more than three different attempts
 RTL change and ECO repair; r16's buffering, gate copy and repair
 trials; r17 with RTL change 4 and r18's clock tree trials; r19 with
 those tree changes; r21 with the timing ECO stage; r23 with R3 as two
-register banks), each recorded with
-its cause. The best figure is r21's -47.7 ps. The next step is to take
-the re-pass decision out of the R3 gate enables' cone at a lower cost
-than run r23's banks; the gate copies on their leaf buffers (trial L2)
-would take some of the gate lead.
+register banks; r24 with a clock branch for the R3 loop, not yet
+complete), each recorded with its cause. The best sign-off figure is
+r21's -47.7 ps. The next step is the complete run with r24's tree
+stage; the gate lead of the R3 copies (about 80 ps) is the largest
+cost left on the loop.
 
 ## Tools
 
