@@ -219,8 +219,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set clock_names {}
 foreach inst $clock_cells {
     $inst setDoNotTouch 1
+    lappend clock_names [$inst getName]
 }
 puts "Clock cells kept out of the repair: [llength $clock_cells]"
 # The repair's passes are held to 150 iterations of about one swap
@@ -327,8 +329,12 @@ foreach endpoint $hold_endpoints {
         $endpoint [expr {[llength $swaps] / 2}] $verdict $slack $slack_after \
         [expr {$hold * 1e12}] [expr {$hold_after * 1e12}] [expr {$wns * 1e12}] [expr {$wns_after * 1e12}]]
 }
-foreach inst $clock_cells {
-    $inst setDoNotTouch 0
+# found again by name, as in the tree stage
+foreach name $clock_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setDoNotTouch 0
+    }
 }
 eco_report after
 
