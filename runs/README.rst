@@ -44,7 +44,7 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r21    sign-off         3          -47.7       -0.95        +0.6      0         0       71,801 / 10,537   ``r21_eco_signoff.rst``
    r22    timing ECO       3          -53.0       -0.92        +0.5      --        --      71,963 / --       ``r22_eco_wire_trials.rst``
    r23    clock tree       3          -280.4      -101.4       --        --        --      60,004 / 8,198    ``r23_r3_bank_trials.rst``
-   r24    clock tree       3          -65.3       -3.58        +7.9      --        --      70,485 / --       ``r24_r3_clock_branch.rst``
+   r24    global route     3          -76.4       -6.33        +2.1      0         --      71,958 / --       ``r24_r3_clock_branch.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -154,6 +154,5 @@ the reset pin and its bench the fix of its drain tracking.
 
 r24 gives the R3 gate copies a clock branch of their own (review item
 R13-1), tried three ways on r21's placement. Its row gives the version
-taken into main (trial B) after the tree stage: setup at SS with
-placement parasitics after the stage's repairs, and hold as the stage
-reports it.
+taken into main (trial B) after its global-route stage: setup at SS
+and hold at FF on global-route parasitics, after the stage's repairs.

@@ -153,3 +153,47 @@ pass state's copy at the branch step (380.0 against 388.4 ps). The
 copies' clock pins spread over 10.5 ps; a trial (C) of run r18's
 per-copy buffering on the branch added no buffer, since no copy was
 short by half a buffer's delay, and was stopped.
+
+4. Global routing of trial B
+============================
+
+``make global-route THREADS=12`` in the trial's clone took trial B's
+tree database through main's global-route stage in 3,664 s. No layer
+overflowed, and the stage's setup repair (300 iterations on the worst
+tenth) went from -91.5 to -76.3 ps, against -115.0 to -96.3 ps in r21::
+
+    0*    | ... |  -91.462 |   -43564.1 |   -20204.6 |    695 | u_merge.u_cg_ctx.u_icg_3/ENA
+    final | ... |  -76.269 |   -37309.1 |    -6109.0 |    301 | u_merge.u_cg_ctx.u_icg_3/ENA
+    Cells after global_route: 71958, hold buffers 6814
+    worst slack max -76.4
+    worst slack min 2.1
+
+.. table:: Table 3. After global routing (global-route parasitics; setup at SS, hold at FF)
+
+   ===========================  ======================  ======================
+   Figure                       r21                     r24 (B)
+   ===========================  ======================  ======================
+   setup, worst                 -96.5 ps                -76.4 ps
+   setup, total                 -8.50 ns                -6.33 ns
+   worst endpoint               ``u_cg_ctx.u_icg_3``    ``u_cg_ctx.u_icg_3``
+   hold, worst                  +6.6 ps                 +2.1 ps
+   overflow                     0                       0
+   wire                         805,200 um              806,165 um
+   cells (hold buffers)         71,801 (6,654)          71,958 (6,814)
+   ===========================  ======================  ======================
+
+The five worst endpoints are R3 gate enables (-76.4 to -62.1 ps). From
+global routing to sign-off, r21 gained 48.8 ps through detailed routing
+and the ECO stage.
+
+5. Not run or not checked
+=========================
+
+Trial B was not routed in detail, so no figure here is sign-off's; the
+tree and global-route figures are OpenROAD's on estimated parasitics.
+The stages up to detailed placement are r21's (the same scripts and
+netlist). The cause of the first tree stage's ``STA-0564`` was not
+found; the later stages with the same handle pattern (global routing)
+ran through. The project's clock tree check was not run, since it
+reads a final database. The planned skew inside the branch (the
+pass-state copies against the gate copies) was not tried.

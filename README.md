@@ -83,9 +83,13 @@ whole insertion delays. With the branch the loop's clocks are common
 down to the branch root. From r21's placement, the tree stage ended at
 -65.3 ps (270 failing endpoints, -3.58 ns) against r21's -91.0 ps (316,
 -5.85 ns), with the R3 gate enables at -65.3 against -91.0 ps and the
-pass loop at -28.7 against -49.2 ps (placement parasitics). The change
-is in main, but no complete run has been made with it yet, so every
-sign-off figure here is still r21's, made with the old tree stage.
+pass loop at -28.7 against -49.2 ps (placement parasitics), and the
+global-route stage at -76.4 ps (-6.33 ns) against r21's -96.5 ps (-8.50
+ns), with no overflow and hold at +2.1 ps. The change is in main, but
+no complete run has been made with it yet, so every sign-off figure
+here is still r21's, made with the old tree stage. From global routing
+to sign-off r21 gained 48.8 ps, which would leave about -28 ps if it
+repeats.
 
 Since r21, main's RTL has changed only in its assertions, which now
 also rest while the reset pin is low (review item P-1). The bench has
