@@ -89,7 +89,11 @@ ns), with no overflow and hold at +2.1 ps. The change is in main, but
 no complete run has been made with it yet, so every sign-off figure
 here is still r21's, made with the old tree stage. From global routing
 to sign-off r21 gained 48.8 ps, which would leave about -28 ps if it
-repeats.
+repeats. A variant with the pass state's copies on a buffer of their
+own (trial D) was better in every class before the tree stage's repair
+(-85.9 against -96.6 ps on the gate enables); it is not in main, since
+trial B's databases through global routing are ready for the complete
+run.
 
 Since r21, main's RTL has changed only in its assertions, which now
 also rest while the reset pin is low (review item P-1). The bench has
@@ -150,8 +154,8 @@ those tree changes; r21 with the timing ECO stage; r23 with R3 as two
 register banks; r24 with a clock branch for the R3 loop, not yet
 complete), each recorded with its cause. The best sign-off figure is
 r21's -47.7 ps. The next step is the complete run with r24's tree
-stage; the gate lead of the R3 copies (about 80 ps) is the largest
-cost left on the loop.
+stage, then trial D's grouping; the gate lead of the R3 copies (about
+80 ps) is the largest cost left on the loop.
 
 ## Tools
 
