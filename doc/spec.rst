@@ -774,7 +774,16 @@ registers' tree against the gated subtrees with a chain of delay
 buffers; once the SRAM clock buffers are placed, buffers are taken off
 the bottom of that chain while the ungated registers' median arrival
 stays above the gated registers' median by more than half a buffer
-delay (one buffer, 22 ps, on run r17's tree).
+delay (one buffer, 22 ps, on run r17's tree). Once the R3 branch below
+is built, the ungated tree's root buffer is driven from the deepest
+trunk net above that branch whose driver's output comes no later than
+the chain brought the clock to the root, and the chain is taken out.
+Hung from the clock port, the ungated registers shared no clock path
+with the gated ones, and in run r24 the paths from the pass state into
+ungated registers (``pass_first``, ``r3_valid``, the R4 base and adder
+registers) got no common-path credit; from the R3 branch's trunk net
+they get about 28 ps at SS (run r25). The ungated registers' arrival
+stays within a few picoseconds of the chain's.
 
 The tree builder can leave a register on a trunk net, one that drives
 leaf buffers: on run r19's tree the first stages of the reset and ring
@@ -793,7 +802,8 @@ worst path the two clocks parted at the root buffer, so the derates
 counted on all but the first 109 ps of both insertion delays and the
 common-path credit was 12.5 ps. The copies are therefore taken off the
 builder's nets and driven from one root buffer at their centroid,
-through one BUFx12 for each quarter of their area, and the root is fed
+through one BUFx12 for the pass state's two copies and one for each
+quarter of the other copies' area, and the root is fed
 by a chain of BUFx12 cells from the deepest trunk net above at least
 half of the copies. The loop's common path then ends at the root. The
 chain starts one trunk level higher while the copies' registers arrive

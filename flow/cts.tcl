@@ -421,8 +421,9 @@ detailed_placement
 # common-path credit of 12.5 ps on the worst path. The copies therefore
 # get a branch of their own: a buffer beside the deepest trunk net above
 # at least half of them, a chain to their centroid, a root buffer there,
-# and one buffer for each quarter of their area, so that the loop's
-# clock paths are common down to the root. The branch starts higher up
+# one buffer for the pass state's copies and one for each quarter of the
+# others' area, so that the loop's clock paths are common down to the
+# root. The branch starts higher up
 # the trunk while the copies' registers come later than the registers
 # of the latest copy did on the tree builder's tree, and the chain is
 # then made long enough to bring them to that arrival, as the planned
@@ -560,11 +561,18 @@ $root setPlacementStatus PLACED
 # The root drives one buffer for each quarter of the copies' area (about
 # four copies each), so that the copies' clock pins see a sharp edge:
 # with the root driving all 16 copies, the gates' setup time rose by 11
-# ps and their clock to output by about 20 ps in trial A of this change.
+# ps and their clock to output by about 20 ps in trial A of run r24.
+# The pass state's two copies get a buffer of their own. In the quarters
+# they came 8 ps after the context copy that sat alone on its quarter's
+# buffer, which the worst enable path paid (trial B of run r24).
 set groups [dict create]
 foreach inst $r3_copies {
     lassign [$inst getLocation] x y
-    dict lappend groups [expr {($x >= $cx ? 1 : 0) + ($y >= $cy ? 2 : 0)}] $inst
+    if {[string match u_header.u_cg_pass.u_icg* [$inst getName]]} {
+        dict lappend groups pass $inst
+    } else {
+        dict lappend groups [expr {($x >= $cx ? 1 : 0) + ($y >= $cy ? 2 : 0)}] $inst
+    }
 }
 set old_nets {}
 dict for {quarter members} $groups {
@@ -658,6 +666,95 @@ foreach inst $r3_copies {
 }
 puts [format "R3 branch: from %s, %d chain buffers and the root, copies' registers median %.1f ps against %.1f" \
     [$source getName] $chain [hfe_r3_median $r3_copies] $r3_target]
+
+# ==================================================================
+# Register tree root
+# ==================================================================
+
+# The tree builder drives the ungated registers' tree from the clock
+# port through its chain of delay buffers, so every path between an
+# ungated register and a gated one parts at the port and gets no
+# common-path credit: in run r24 the paths from the pass state to
+# pass_first and r3_valid missed by 28.3 and 23.2 ps with a credit of
+# 0.0 ps, where the R3 branch's source net would have given about 28 ps.
+# The root of the ungated tree is therefore driven from the deepest net
+# on the trunk above the R3 branch (its source net or one above it)
+# whose driver's output comes no later than the chain brought the clock
+# to the root, and the chain, now without loads, is taken out. The
+# ungated registers then come at about the same time as before.
+set chain_count [dict create]
+lassign [hfe_tree_medians $block] ungated_med gated_med ungated_insts
+foreach inst $ungated_insts {
+    set b [hfe_chain_bottom $inst]
+    if {$b ne "NULL"} { dict incr chain_count [$b getName] }
+}
+set chain_bottom NULL
+set most 0
+dict for {name n} $chain_count {
+    if {$n > $most} { set most $n; set chain_bottom [$block findInst $name] }
+}
+if {$chain_bottom eq "NULL" || 2 * $most < [llength $ungated_insts]} {
+    error "Register tree root: no single-load buffer above most ungated registers ($most of [llength $ungated_insts])"
+}
+set regs_net [[$chain_bottom findITerm Y] getNet]
+set regs_root {}
+foreach it [$regs_net getITerms] {
+    if {[$it isInputSignal]} { lappend regs_root $it }
+}
+if {[llength $regs_root] != 1} {
+    error "Register tree root: [$regs_net getName] has [llength $regs_root] loads, expected one"
+}
+set regs_root [lindex $regs_root 0]
+set regs_root_name "[[$regs_root getInst] getName]/[[$regs_root getMTerm] getName]"
+set root_arrival [get_property [get_pins $regs_root_name] arrival_max_rise]
+set tap NULL
+set tap_arrival 0.0
+foreach net [hfe_clock_ancestors [$head findITerm A]] {
+    if {[llength [$net getBTerms]] > 0} { break }
+    set drv [$net getFirstOutput]
+    set a [get_property [get_pins "[[$drv getInst] getName]/Y"] arrival_max_rise]
+    if {$a <= $root_arrival} {
+        set tap $net
+        set tap_arrival $a
+        break
+    }
+}
+if {$tap eq "NULL"} {
+    puts "Register tree root: no trunk net above the R3 branch comes before [format %.1f $root_arrival] ps, left on the chain"
+} else {
+    lassign [[$regs_root getInst] getLocation] rx ry
+    lassign [[[$tap getFirstOutput] getInst] getLocation] tx ty
+    puts [format "Register tree root: %s at %.1f ps (chain from the port), driven now from %s (driver output %.1f ps, %.1f um away)" \
+        [[$regs_root getInst] getName] $root_arrival [$tap getName] $tap_arrival \
+        [expr {abs([um $rx] - [um $tx]) + abs([um $ry] - [um $ty])}]]
+    $regs_root disconnect
+    $regs_root connect $tap
+    set removed 0
+    set net $regs_net
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} { break }
+        set loads 0
+        foreach it [$net getITerms] {
+            if {[$it isInputSignal]} { incr loads }
+        }
+        if {$loads > 0} { break }
+        set drv [$net getFirstOutput]
+        if {$drv eq "NULL"} { odb::dbNet_destroy $net; break }
+        set inst [$drv getInst]
+        if {![hfe_is_buffer $inst]} { break }
+        set up [[$inst findITerm A] getNet]
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $up
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [hfe_tree_medians $block] ungated_after gated_after
+    puts [format "Register tree root: %d chain buffers removed; ungated median %.1f -> %.1f ps, gated median %.1f -> %.1f ps, R3 copies' registers %.1f ps" \
+        $removed $ungated_med $ungated_after $gated_med $gated_after [hfe_r3_median $r3_copies]]
+}
 
 write_db $out_dir/4_1_tree.odb
 

@@ -44,7 +44,8 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r21    sign-off         3          -47.7       -0.95        +0.6      0         0       71,801 / 10,537   ``r21_eco_signoff.rst``
    r22    timing ECO       3          -53.0       -0.92        +0.5      --        --      71,963 / --       ``r22_eco_wire_trials.rst``
    r23    clock tree       3          -280.4      -101.4       --        --        --      60,004 / 8,198    ``r23_r3_bank_trials.rst``
-   r24    global route     3          -76.4       -6.33        +2.1      0         --      71,958 / --       ``r24_r3_clock_branch.rst``
+   r24    sign-off         3          -40.4       -0.80        +0.3      0         0       71,958 / 10,546   ``r24_r3_clock_branch.rst``
+   r25    clock tree       3          -56.6       -1.74        +9.0      --        --      70,296 / --       ``r25_register_tree_root.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -136,7 +137,6 @@ timing ECO stage (commit ``73c4f57``); its stages through detailed
 placement are r17's databases. Its figures are sign-off's (hold at FF).
 Sign-off's only open check is setup at SS; routing, DRC and clocks
 failed only on open-item rows that nothing failed under any more.
-``signoff.csv`` and ``final.png`` are r21's.
 
 r22 is a set of trials beside run r21, on r19's routed database: the
 ECO stage's hold round (H), clock flavour swaps (C, not in main), an
@@ -153,6 +153,14 @@ change was withdrawn; main's RTL gained only the assertions' guard on
 the reset pin and its bench the fix of its drain tracking.
 
 r24 gives the R3 gate copies a clock branch of their own (review item
-R13-1), tried three ways on r21's placement. Its row gives the version
-taken into main (trial B) after its global-route stage: setup at SS
-and hold at FF on global-route parasitics, after the stage's repairs.
+R13-1), tried three ways on r21's placement. The version taken into
+main (trial B) is the seventh complete ``make signoff`` run (commit
+``2369b93``; its stages through detailed placement are r21's
+databases). Its row gives sign-off's figures (hold at FF): sign-off's
+only open check is setup at SS. ``signoff.csv`` and ``final.png`` are
+r24's.
+
+r25 drives the ungated registers' tree from the R3 branch's source net
+and gives the pass state's gate copies a branch buffer of their own
+(trial D of run r24), from r21's placement. Its row gives the tree
+stage's figures (placement parasitics, hold of the stage).

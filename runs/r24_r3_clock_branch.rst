@@ -215,14 +215,179 @@ D is better than B in every class before the repair. It is not in
 main: B's databases through global routing are ready for the complete
 run, which D would put back by the tree and global-route stages.
 
-6. Not run or not checked
+6. Detailed routing, ECO and sign-off of trial B
+================================================
+
+From trial B's global-route database the run went on in its clone at
+commit ``2369b93`` (main's head; no stage script differs from
+``c02dcd8``, and ``make`` reported every stage through global routing
+unchanged), started once, with an empty home folder, as::
+
+    make signoff THREADS=12 DRT_THREADS=14 DRT_END_ITER=9 SIGNOFF_ARGS=--record
+
+It ran to the end without a stop, with trial D's and then run r25's
+tree stage beside it at lower priority. The stages through detailed
+placement are r21's databases (the same scripts and netlist); the tree
+stage was run with ``openroad`` directly in the clone (section 3).
+
+.. table:: Table 5. Stages of r24 after global routing
+
+   =================  ========================================================
+   Stage              Result
+   =================  ========================================================
+   detailed route     14 threads, 1 h 50 min: 21,409 violations after the
+                      first iteration, 2,385, 1,239, 31, 7, 1, then none
+                      after the seventh; 666,946 um of wire, 786,440 vias,
+                      7,374 um on M7
+   timing ECO         extraction in its own session; setup -65.0 ps (192
+                      endpoints, -3.84 ns), hold -4.14 ps (7 endpoints);
+                      registers and gate copies to SLVT in three rounds (8
+                      and 187, 5, 2) to -42.2 ps (107, -1.23 ns); the
+                      repair's flavour swaps to -40.4 ps (74, -0.79 ns);
+                      seven hold endpoints mended by 11 swaps (+0.33 ps);
+                      329 swaps in all, no other change, all 72,633 routed
+                      nets with their wires (628 s; OpenROAD's figures on
+                      the stage's extraction)
+   final              fillers (52 s); 71,958 standard cells
+   =================  ========================================================
+
+Against r21 the routed database started the ECO stage 13.6 ps better
+(-65.0 against -78.6 ps) and ended it 7.3 ps better. The repair's
+combinational swaps gained only 1.8 ps here (r21: 10.9 ps); why was not
+analysed. The hold misses before the hold round were inputs of the
+residue macros (address, chip enable, write data) and two lane window
+bits, each mended by flavour swaps on its own path.
+
+7. Sign-off of r24
+==================
+
+``signoff run signoff/hfe.toml --record`` ran every check in both modes
+at the SS, TT and FF corners. The verdict::
+
+    SIGNOFF OPEN hfe (not signed off): 26 passed; open: slack; not
+    applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check had nothing to compare in the run's clone, which has no
+locked limits beside it; ``signoff run signoff/hfe.toml --only lock``
+in the project's own checkout passes. Every check that passed in r21
+passes. The one open check is setup at SS in ``func``.
+
+.. table:: Table 6. Figures of r24 from the sign-off report (r21 in brackets)
+
+   ==============================  ==========================================
+   Figure                          Value
+   ==============================  ==========================================
+   setup, SS, func                 -40.4 ps (-47.7), 76 failing endpoints
+                                   (77), -0.80 ns (-0.95)
+   setup, TT and FF, func          +133.7 and +211.3 ps (+151.5, +223.5)
+   setup, shift                    +250.8 ps at SS (met at every corner)
+   hold                            +9.5 ps at SS, +2.7 ps at TT, +0.33 ps
+                                   at FF, both modes (+8.4, +2.6, +0.58)
+   standard cells                  71,958 (71,801), 10,546 um2 (10,537)
+   wire                            666,946 um (666,015), 786,440 vias
+   power (workload, TT)            61.76 mW (61.82)
+   static IR drop                  VDD 1.19%, VSS 1.72% (1.72% worst)
+   clock-pin slew at TT            31.5 ps (33.6), limit 60
+   port registers at SS            within 37.9 ps of the mean clock arrival
+                                   (38.5), limit 45.45 (review item R13-6)
+   routing                         no marker
+   DRC                             no marker in the rules judged; 34,065
+                                   markers in rules that stock blocks
+                                   break too (34,160)
+   LVS                             clean
+   ==============================  ==========================================
+
+The ECO stage's figures on its own extraction (-40.4 ps, 74 endpoints,
+-0.79 ns) give sign-off's worst slack; sign-off counts two more
+endpoints (76, -0.80 ns).
+
+.. table:: Table 7. Project checks of r24
+
+   ==========================  ===============================================
+   Check                       Result
+   ==========================  ===============================================
+   reset, four-state           RESET_X PASS
+   approved cells, SLVT share  PASS, SLVT 10.2% of 71,958 cells (r21: 10.8%)
+   floorplan and scan targets  every target met; SCAN SHIFT PASS on the
+                               routed netlist
+   views                       SDC views and Liberty models within tolerance;
+                               hand-off and abstract checks passed; each
+                               faulty copy failed
+   clock tree                  fails on skew and gate lead (table 8)
+   ==========================  ===============================================
+
+.. table:: Table 8. Clock check of r24 (r21 in brackets)
+
+   ======  ================  ================  ================  ================
+   Corner  Insertion         Skew              Gate lead         SRAM arrivals
+   ======  ================  ================  ================  ================
+   SS      414.9 (418.1) ps  105.1 (93.5) ps   111.2 (111.1) ps  9 of 9 (9 of 9)
+   TT      308.6 (311.6) ps  74.7 (64.7) ps    82.8 (82.7) ps    9 of 9 (9 of 9)
+   FF      249.7 (252.2) ps  58.5 (49.5) ps    66.9 (66.7) ps    9 of 9 (9 of 9)
+   ======  ================  ================  ================  ================
+
+The skew grew by 11.6 ps at SS: the latest registers are the R3 copies'
+(480.5 ps at SS), which the branch holds at the planned late arrival of
+run r18, while the median came 3.2 ps earlier. The gate lead is still
+at ``u_merge.u_cg_hist.u_icg_5``, not on the R3 branch.
+
+8. Worst paths and classes of r24
+=================================
+
+The worst path at SS in ``func``, read from sign-off's report, runs from
+``u_header.len_hot[61]`` (below the pass state's copy
+``u_header.u_cg_pass.u_icg_1`` on ``clkbuf_r3_sub_1``, four copies) to
+the enable of ``u_merge.u_cg_ctx.u_icg_3``, alone on
+``clkbuf_r3_sub_3``::
+
+    u_header.len_hot[61]/CLK          455.1  (clkbuf_r3_sub_1 44.9, gate 26.6, two buffers 71.0)
+    u_merge.u_cg_ctx.u_icg_3/ENA     1226.3  data arrival (20 cells, 771 ps)
+    u_merge.u_cg_ctx.u_icg_3/CLK     1218.4  (clkbuf_r3_sub_3 34.0)
+    clock uncertainty                 -27.0
+    clock reconvergence pessimism     35.4
+    library setup time               -40.9
+    slack                            -40.4
+
+The common path now ends at the branch root (credit 35.4 ps against
+r21's 12.5). The launching register comes 99.4 ps after its copy's
+clock pin (the gate and the two buffer levels below it), and the
+lightly loaded quarter buffer of the capturing copy is 10.9 ps faster
+than the pass state's, which is the part that trial D takes away.
+
+.. table:: Table 9. Misses of r24 by class (SS, func; from sign-off's endpoint table, each endpoint once at its worst; r21 in brackets)
+
+   =====================  ============  ====================
+   Class                  Endpoints     Worst
+   =====================  ============  ====================
+   R3 gate enables        12 (11)       -40.4 (-47.7) ps
+   header ``len_hot``     50 (60)       -17.3 (-22.4) ps
+   other header           2 (3)         -28.3 (-9.6) ps
+   R4 registers           7 (0)         -14.7 (--) ps
+   other gate enables     2 (0)         -6.4 (--) ps
+   others                 3 (3)         -23.2 (-12.4) ps
+   total                  76 (77)       -0.80 (-0.95) ns
+   =====================  ============  ====================
+
+Every failing path but two starts at the pass state (``len_hot``). The
+ones into ungated registers (``pass_first`` -28.3 ps, ``r3_valid``
+-23.2, ``skid_full`` -20.9, ``hist_load``, seven ``r4_next_*``) get no
+common-path credit at all: the ungated registers' tree hangs from the
+clock port through the tree builder's chain of seven delay buffers, so
+their clock and the pass state's part at the port. Run r25 drives that
+tree's root from the R3 branch's source net instead. The two other gate
+enables (``u_egress.u_cg_rec.u_icg_3``, ``u_egress.g_slot[1].u_cg_slot.u_icg_3``,
+-6.4 and -0.2 ps) are paths from the input ``m_rec_ready`` to early
+gate clocks; their input budget is counted from the mean clock arrival,
+which came 3.2 ps earlier than in r21.
+
+9. Not run or not checked
 =========================
 
-Trial B was not routed in detail, so no figure here is sign-off's; the
-tree and global-route figures are OpenROAD's on estimated parasitics.
-The stages up to detailed placement are r21's (the same scripts and
-netlist). The cause of the first tree stage's ``STA-0564`` was not
-found; the later stages with the same handle pattern (global routing)
-ran through. The project's clock tree check was not run, since it
-reads a final database. Trial D's repair and later stages are not in
-this record unless section 5 gives them.
+The stages through detailed placement were not rerun: their databases
+are r21's, made by the same scripts from the same netlist. The cause of
+the first tree stage's ``STA-0564`` was not found. The DRC deck ran on
+the windows its configuration asks for. Trial D was not taken past its
+tree stage's repair, which was stopped at iteration 191 when run r25
+(trial D with the register tree's new root) was started; its
+pre-repair figures are those of table 4. Trial D's change is in main
+as part of run r25's.

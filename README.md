@@ -11,96 +11,84 @@ and three extraction lanes.
 
 ![Final layout](runs/final.png)
 
-The picture is the final database of run r21 (residue macros on the
+The picture is the final database of run r24 (residue macros on the
 north edge, state and template macros on the south edge, flops in green,
 logic in blue, pins in red).
 
 ## Status
 
-The design is **not signed off**. In the latest complete run (r21) one
+The design is **not signed off**. In the latest complete run (r24) one
 sign-off item is open: setup at the slow corner in the functional mode
-(-47.7 ps on 77 endpoints). Hold is met at every corner, and routing,
-DRC, LVS and the clocks check are clean. The project's clock tree check
-fails on skew and gate lead. Release 1.0 is not declared, since it
-rests on a SIGNOFF PASS run.
+(-40.4 ps on 76 endpoints, -0.80 ns in all). Hold is met at every corner
+in both modes, and routing, DRC, LVS, the clocks check and every other
+sign-off check pass. The project's clock tree check fails on skew and
+gate lead. Release 1.0 is not declared, since it rests on a SIGNOFF
+PASS run.
 
-Run r21 is the latest complete `make signoff` run: main at commit
-`73c4f57`, the first with the timing ECO stage. The clone was made at
-`0dc9e6e`; the ECO stage's script was brought to `73c4f57` in the clone
-during global routing and routing, before that stage began, and no
-other stage script differs between the two commits. Its build folder
-was seeded with r19's databases up to detailed placement (the same
-scripts and RTL; the flow's stage hashes kept them); from the clock
-tree on it was started once as `make signoff THREADS=12 DRT_THREADS=14
+Run r24 is the latest complete `make signoff` run, at commit `2369b93`
+(main's head when the run went on from global routing; no stage script
+differs from `c02dcd8`, where its tree and global-route stages ran). Its
+build folder was seeded with r21's databases up to detailed placement
+(the same scripts and netlist, kept by the flow's stage hashes). The
+tree stage was run with `openroad` directly in the run's clone, and its
+stamp written as `make` computes it from the committed script; global
+routing ran through `make global-route THREADS=12`; from there the run
+was started once as `make signoff THREADS=12 DRT_THREADS=14
 DRT_END_ITER=9 SIGNOFF_ARGS=--record`, with an empty home folder, and
-built every stage to a GDS and the hand-off views, ran the view checks,
-the project's own checks and `signoff run signoff/hfe.toml` in both
-modes at the SS, TT and FF corners. The verdict was
+built the routed database, the timing ECO, the final database, the GDS
+and the hand-off views, ran the view checks, the project's own checks
+and `signoff run signoff/hfe.toml` in both modes at the SS, TT and FF
+corners. The verdict was
 
-    SIGNOFF FAIL hfe (not signed off): 24 passed; failed: routing, drc, clocks; open: slack
+    SIGNOFF OPEN hfe (not signed off): 26 passed; open: slack
 
-with the open items of that commit, which still listed r19's misses:
-the routing, DRC and clocks checks failed only because nothing failed
-under their rows any more, and those rows were then removed from
-`signoff/pending`. `make signoff` ended with `failed: signoff check-clock-tree`.
+(the lock check had nothing to compare in the clone, which has no
+locked limits beside it, and was not applicable there; it passes in
+the project's checkout). `make signoff` ended with `failed:
+check-clock-tree`. The record is `runs/r24_r3_clock_branch.rst`;
+`runs/signoff.csv` and the picture are r24's.
 
-The record is `runs/r21_eco_signoff.rst`; `runs/signoff.csv` and the
-picture are r21's. Against r19, setup at SS went from -83.3 to -47.7 ps
-with 77 failing endpoints against 225 and -0.95 ns against -5.74; hold
-at FF from -0.56 to +0.58 ps; clock-pin slew from 68.0 to 33.6 ps (the
-tree stage's move of registers off trunk nets); and the two routing
-markers are gone. The ECO stage (specification section 10.6) took setup
-from -78.6 to -47.7 ps on the routed database by threshold-flavour
-swaps alone: registers and gate copies at the ends of failing paths to
-SLVT, then the repair's swaps of combinational cells, then a hold round.
-It detaches every net's wires during the swaps and extracts in a
-session of its own, since trial E5 of run r22 had shown that otherwise
-the repair takes the wires of the nets it touches and the extraction
-rewrites the rest without the router's patches; it fails if any routed
-net's wires changed. The trials are in `runs/r22_eco_wire_trials.rst`.
+Against r21 (commit `73c4f57`, the first with the timing ECO stage),
+setup at SS went from -47.7 to -40.4 ps, with 76 failing endpoints
+against 77 and -0.80 ns against -0.95. Run r24 gave the R3 gate copies a
+clock branch of their own in the tree stage (specification section
+10.5), so that the loop between the header's pass state and the R3
+gates shares its clock down to the branch root: on the worst path the
+common-path credit went from 12.5 to 35.4 ps. What remains is that
+loop: the R3 gate enables (-40.4 ps, 12 endpoints), the pass loop back
+to `len_hot` (-17.3 ps, 50 endpoints), and 12 other registers behind
+the pass state (-28.3 ps at worst), whose paths into ungated registers
+get no common-path credit, since the ungated registers' tree parts from
+the rest at the clock port. On the worst path the launching register
+comes 99.4 ps after its gate copy's clock pin (the copy and two buffer
+levels below it), and that gate lead and the gate's 41 ps setup are the
+largest costs left.
 
-What remains is the R3 gate enables (-47.7 ps, 11 endpoints) and the
-header's pass loop (`len_hot`, -22.4 ps, 60 endpoints): the gate lead
-of about 110 ps and the gate's 50 ps setup on a loop from the R3
-registers through the header's re-pass decision back to their own
-gates. Run r23 tried R3 as two register banks, so that no gate waits for
-that decision (`runs/r23_r3_bank_trials.rst`). The banks were equal to
-main at every port in lock-step runs and passed the function checks,
-but the bank select in front of the pass loop cost 143 to 295 ps at
-placement; with the select off the loop, the second bank's registers
-on the same byte picks still cost about 97 ps and broke the starting
-utilization (0.4799). The change was withdrawn. Trial L2 of run r20 (gate
-copies driving their leaf buffers) kept 13 to 17 ps on the worst path
-during the tree stage's repair and was stopped before its end; trial C
-of run r22 (clock flavour swaps) gained 1.8 ps before any repair at
-about 45 s a try and was stopped. Neither is in main.
+Run r25 (`runs/r25_register_tree_root.rst`) drives the ungated tree's
+root from the R3 branch's source net in place of the tree builder's
+delay chain from the port, and gives the pass state's two gate copies a
+branch buffer of their own (trial D of run r24). Its tree stage ended at
+-56.6 ps (147 endpoints, -1.74 ns) against r24's -65.3 ps (270, -3.58
+ns), on placement parasitics. The change is in main; r25 has not been
+routed, so every sign-off figure here is r24's, made with the tree
+stage of commit `2369b93`.
 
-Run r24 (`runs/r24_r3_clock_branch.rst`) gives the R3 gate copies a
-clock branch of their own in the tree stage, in place of run r18's
-per-copy buffers: on r21's worst path the launch and capture clocks
-parted at the clock root, so the 5% derates counted on nearly both
-whole insertion delays. With the branch the loop's clocks are common
-down to the branch root. From r21's placement, the tree stage ended at
--65.3 ps (270 failing endpoints, -3.58 ns) against r21's -91.0 ps (316,
--5.85 ns), with the R3 gate enables at -65.3 against -91.0 ps and the
-pass loop at -28.7 against -49.2 ps (placement parasitics), and the
-global-route stage at -76.4 ps (-6.33 ns) against r21's -96.5 ps (-8.50
-ns), with no overflow and hold at +2.1 ps. The change is in main, but
-no complete run has been made with it yet, so every sign-off figure
-here is still r21's, made with the old tree stage. From global routing
-to sign-off r21 gained 48.8 ps, which would leave about -28 ps if it
-repeats. A variant with the pass state's copies on a buffer of their
-own (trial D) was better in every class before the tree stage's repair
-(-85.9 against -96.6 ps on the gate enables); it is not in main, since
-trial B's databases through global routing are ready for the complete
-run.
+Earlier attempts are recorded in `runs/`. Run r23 tried R3 as two
+register banks, so that no gate waits for the re-pass decision
+(`runs/r23_r3_bank_trials.rst`): the bank select in front of the pass
+loop cost 143 to 295 ps at placement, and the change was withdrawn. The
+ECO stage (specification section 10.6) repairs setup on the routed
+database by threshold-flavour swaps alone, so that no wire changes; the
+trials that shaped it are in `runs/r20_eco_trials.rst` and
+`runs/r22_eco_wire_trials.rst`.
 
 Since r21, main's RTL has changed only in its assertions, which now
 also rest while the reset pin is low (review item P-1). The bench has
 changed in its drain tracking (P-2) and now checks the ring data byte
 outside a frame, which the interface specification gives in its
-section 3 (P-3). Synthesis of the changed RTL gives r21's netlist, so
-r21's figures stand for it.
+section 3 (P-3). Synthesis of the changed RTL gives r21's netlist; run
+r24's bench, coverage and mutant figures are from the changed RTL and
+bench.
 
 The RTL was frozen at commit `c9dd937` with the outline fixed at a
 187.920 x 207.360 um core (192.240 x 211.680 um die, specification
@@ -115,32 +103,32 @@ outline.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 0.909 ns | setup -47.7 ps at SS (77 failing endpoints, -0.95 ns in all); +151.5 ps at TT, +223.5 ps at FF | r21 sign-off | open |
-| Hold | 8 ps uncertainty | +8.4 ps at SS, +2.6 ps at TT, +0.58 ps at FF, both modes | r21 sign-off | met |
-| Ring clock | 8 ns | met at every corner | r21 sign-off | met |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 33.6 ps at most; port registers within 38.5 ps of the mean at SS (limit 45.45) | r21 sign-off clocks | met |
-| Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 418.1, 311.6, 252.2 ps (met); skew 93.5, 64.7, 49.5 ps and gate lead 111.1, 82.7, 66.7 ps at SS, TT, FF; all nine SRAM arrivals within tolerance | r21 final database, `make check-clock-tree` | open |
-| Beat rate, four banks | 100% | 100 | r21 sign-off bench | met |
-| Beat rate, one bank | at least 50% | 50.88 | r21 sign-off goals | met |
-| Latency without contention | at most 8 cycles | 8 | r21 sign-off bench | met |
-| Beat rate, full beats (specification section 4.5 mix) | measured, no target | 91.74% of offered cycles, 4.15% of beats with extra passes, 508.7 Gb/s at 0.909 ns | bench run `test=full_beats,seed=12` of `8663d60`; the same figures in r21 | measured |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r21 sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r21 sign-off mutants | met |
-| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 58,536 synthesized, 71,801 in the final database | r21 | met |
-| Starting utilization | 46% | 46.32% | r21 floorplan check | met |
-| Outline height to width | 1:1 to 1.25:1 | 1.10 | r21 floorplan check | met |
-| Die area goal | at most 40,694 um2 | 40,693.4 | r21 sign-off goals | met |
-| SLVT share | at most 35% | 10.8% of 71,801 | r21 final database | met |
-| Approved cells only | all | all approved | r21 final database and netlist | met |
-| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,477 to 1,482 flops traced port to port; SCAN SHIFT PASS on all eight (routed netlist) | r21 | met |
-| Reserved M7 tracks free | every third track | no block metal on any reserved track (final database and LEF abstract) | r21 | met |
-| Power | workload at 0.909 ns | 61.82 mW at TT (macros 27.9 mW, each above the assumed 3, 2 and 2.5 mW) | r21 sign-off power | measured |
-| Static IR drop | at most 2.5% per rail | worst rail 1.72% | r21 sign-off ir | met |
-| Routing, DRC, LVS | clean | no router or deck marker in the rules judged; LVS clean | r21 sign-off | met |
-| Electrical | Liberty and SDC limits, a buffer at every port | every limit met, every port buffered | r21 sign-off | met |
-| RTL against layout | equal | 7 of 7 items | r21 sign-off rtl | met |
-| Views | standalone SDC and Liberty models within tolerance of the flat block | SDC views and Liberty models within tolerance at every mode and corner; hand-off check passed; each faulty copy failed | r21 `make views-check` | met |
-| Sign-off | SIGNOFF PASS | 24 checks pass; routing, drc and clocks clean but failed on stale open-item rows, since removed; open: slack | r21 | open |
+| Core clock | 0.909 ns | setup -40.4 ps at SS (76 failing endpoints, -0.80 ns in all); +133.7 ps at TT, +211.3 ps at FF | r24 sign-off | open |
+| Hold | 8 ps uncertainty | +9.5 ps at SS, +2.7 ps at TT, +0.33 ps at FF, both modes | r24 sign-off | met |
+| Ring clock | 8 ns | met at every corner | r24 sign-off | met |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 31.5 ps at most; port registers within 37.9 ps of the mean at SS (limit 45.45) | r24 sign-off clocks | met |
+| Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 414.9, 308.6, 249.7 ps (met); skew 105.1, 74.7, 58.5 ps and gate lead 111.2, 82.8, 66.9 ps at SS, TT, FF; all nine SRAM arrivals within tolerance | r24 final database, `make check-clock-tree` | open |
+| Beat rate, four banks | 100% | 100 | r24 sign-off bench | met |
+| Beat rate, one bank | at least 50% | 50.88 | r24 sign-off goals | met |
+| Latency without contention | at most 8 cycles | 8 | r24 sign-off bench | met |
+| Beat rate, full beats (specification section 4.5 mix) | measured, no target | 91.74% of offered cycles, 4.15% of beats with extra passes, 508.7 Gb/s at 0.909 ns | bench run `test=full_beats,seed=12` of `8663d60`; the same figures in r21 and r24 | measured |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r24 sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r24 sign-off mutants | met |
+| Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 58,536 synthesized, 71,958 in the final database | r24 | met |
+| Starting utilization | 46% | 46.32% | r24 floorplan check | met |
+| Outline height to width | 1:1 to 1.25:1 | 1.10 | r24 floorplan check | met |
+| Die area goal | at most 40,694 um2 | 40,693.4 | r24 sign-off goals | met |
+| SLVT share | at most 35% | 10.2% of 71,958 | r24 final database | met |
+| Approved cells only | all | all approved | r24 final database and netlist | met |
+| Scan | eight chains, chain 7 on ring_clk behind a lockup latch | chains of 1,477 to 1,482 flops traced port to port; SCAN SHIFT PASS on all eight (routed netlist) | r24 | met |
+| Reserved M7 tracks free | every third track | no block metal on any reserved track (final database and LEF abstract) | r24 | met |
+| Power | workload at 0.909 ns | 61.76 mW at TT (macros 27.9 mW, each above the assumed 3, 2 and 2.5 mW) | r24 sign-off power | measured |
+| Static IR drop | at most 2.5% per rail | VDD 1.19%, VSS 1.72% | r24 sign-off ir | met |
+| Routing, DRC, LVS | clean | no router or deck marker in the rules judged; LVS clean | r24 sign-off | met |
+| Electrical | Liberty and SDC limits, a buffer at every port | every limit met, every port buffered | r24 sign-off | met |
+| RTL against layout | equal | 7 of 7 items | r24 sign-off rtl | met |
+| Views | standalone SDC and Liberty models within tolerance of the flat block | SDC views and Liberty models within tolerance at every mode and corner; hand-off check passed; each faulty copy failed | r24 `make views-check` | met |
+| Sign-off | SIGNOFF PASS | 26 checks pass; open: slack | r24 | open |
 
 The open items are listed with their figures in `signoff/pending`:
 `hfe:slack` and the project's own `clock-tree`. The sign-off command
@@ -151,11 +139,12 @@ setup target has now been missed by more than three different attempts
 RTL change and ECO repair; r16's buffering, gate copy and repair
 trials; r17 with RTL change 4 and r18's clock tree trials; r19 with
 those tree changes; r21 with the timing ECO stage; r23 with R3 as two
-register banks; r24 with a clock branch for the R3 loop, not yet
-complete), each recorded with its cause. The best sign-off figure is
-r21's -47.7 ps. The next step is the complete run with r24's tree
-stage, then trial D's grouping; the gate lead of the R3 copies (about
-80 ps) is the largest cost left on the loop.
+register banks; r24 with a clock branch for the R3 loop), each recorded
+with its cause. The best sign-off figure is r24's -40.4 ps. The next
+step is run r25's routing and sign-off (the ungated tree's root on the
+R3 branch's source net, and trial D's grouping); the gate lead of the
+R3 copies (about 99 ps on the worst path) is the largest cost left on
+the loop.
 
 ## Tools
 
