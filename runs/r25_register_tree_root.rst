@@ -119,10 +119,49 @@ path missed by 6.4 ps at sign-off. The worst R3 gate enable is still
 ``u_merge.u_cg_ctx.u_icg_3``, whose clock pin came at 386.9 ps at the
 branch step against the pass state's copies' 384.6 ps.
 
-4. Not run or not checked
+4. Global routing
+=================
+
+``make global-route THREADS=6`` went on through main's global-route
+stage in 5,703 s. No layer overflowed (804,849 um of global routes). The
+stage's setup repair (300 iterations on the worst tenth) went from
+-106.5 ps (``r4_residue[21]``, repaired within the first 30 iterations)
+to -65.3 ps, against -91.5 to -76.3 ps in r24::
+
+    0*    | ... | -106.485 |   -40303.2 |   -15044.1 |    613 | r4_residue\[21\]$_DFF_P_/D
+    final | ... |  -65.347 |   -33306.5 |    -4236.5 |    242 | u_merge.u_cg_ctx.u_icg_3/ENA
+    Cells after global_route: 71606, hold buffers 6477
+    worst slack max -64.5
+    worst slack min 6.0
+
+.. table:: Table 3. After global routing (global-route parasitics; setup at SS, hold at FF)
+
+   ===========================  ======================  ======================
+   Figure                       r24                     r25
+   ===========================  ======================  ======================
+   setup, worst                 -76.4 ps                -64.5 ps
+   setup, total                 -6.33 ns                -4.29 ns
+   worst endpoint               ``u_cg_ctx.u_icg_3``    ``u_cg_ctx.u_icg_3``
+   hold, worst                  +2.1 ps                 +6.0 ps
+   overflow                     0                       0
+   cells (hold buffers)         71,958 (6,814)          71,606 (6,477)
+   ===========================  ======================  ======================
+
+The five worst endpoints are R3 gate enables (-64.5 to -56.4 ps). From
+global routing to sign-off r24 gained 36.0 ps and r21 48.8 ps.
+
+After the global-route stage the run went on in the same clone, brought
+to main's head ``db87ea8`` (the same ``flow/cts.tcl``; ``make`` reported
+every stage through global routing unchanged), as::
+
+    make signoff THREADS=12 DRT_THREADS=14 DRT_END_ITER=9 SIGNOFF_ARGS=--record
+
+with an empty home folder.
+
+5. Not run or not checked
 =========================
 
-This record gives the tree stage only; global routing, detailed
-routing, the ECO stage and sign-off of r25 had not been run when it was
-written. The figures are OpenROAD's on placement parasitics, and the
+This record gives the tree and global-route stages only; detailed
+routing, the ECO stage and sign-off of r25 had not ended when it was
+written. The figures are OpenROAD's on estimated parasitics, and the
 project's clock tree check was not run (it reads a final database).

@@ -69,9 +69,11 @@ root from the R3 branch's source net in place of the tree builder's
 delay chain from the port, and gives the pass state's two gate copies a
 branch buffer of their own (trial D of run r24). Its tree stage ended at
 -56.6 ps (147 endpoints, -1.74 ns) against r24's -65.3 ps (270, -3.58
-ns), on placement parasitics. The change is in main; r25 has not been
-routed, so every sign-off figure here is r24's, made with the tree
-stage of commit `2369b93`.
+ns), on placement parasitics, and its global-route stage at -64.5 ps
+(-4.29 ns) against r24's -76.4 ps (-6.33 ns), with no overflow and hold
+at +6.0 ps. The change is in main; r25 has not been routed in detail
+or signed off, so every sign-off figure here is r24's, made with the
+tree stage of commit `2369b93`.
 
 Earlier attempts are recorded in `runs/`. Run r23 tried R3 as two
 register banks, so that no gate waits for the re-pass decision
