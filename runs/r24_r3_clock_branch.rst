@@ -380,6 +380,29 @@ enables (``u_egress.u_cg_rec.u_icg_3``, ``u_egress.g_slot[1].u_cg_slot.u_icg_3``
 gate clocks; their input budget is counted from the mean clock arrival,
 which came 3.2 ps earlier than in r21.
 
+Three readings of r24's final database with its ECO extraction, none
+of them run as a change:
+
+- The pass loop itself (``len_hot`` back to ``len_hot``, -17.3 ps on
+  ``u_header.len_hot[51]``) launches below one pass-state copy and
+  captures below the other, so its common path ends at the branch root
+  (credit 35.4 ps). At the first buffer below a pass-state copy the late
+  and early arrivals differ by 49.1 ps, so one copy for all the pass
+  state's registers might add about 14 ps of credit on that loop. No
+  clock skew between the two ends helps a path from the pass state back
+  into it otherwise.
+- Paths launched by the 173 registers below the pass-state copies into
+  other registers are at -40.4 ps at worst (23 failing of 88 reported),
+  paths from other registers into them at -9.3 ps (7 failing of 104); their
+  own gate enables have more than 350 ps to spare. Bringing the pass
+  state's copies about 15 ps earlier would balance the two sides; hold
+  into the pass registers is +21.2 ps at SS, and no hold path from them
+  to other registers has less than 50 ps at SS.
+- The linear chain of AND gates on the worst path (``_51701_`` to
+  ``_51704_``) is not what makes it late: its leaves arrive from 576 to
+  697 ps and the latest ones already enter its last gate (output at 729
+  ps), so rebalancing the chain would gain little.
+
 9. Not run or not checked
 =========================
 
