@@ -67,13 +67,16 @@ module hfe_header
   // ===========================================================================
   // Pass state
   // ===========================================================================
-  // Positions are relative to the first byte of the beat. The type byte and
-  // both ends of the length field are kept beside the header start, so that
-  // a pass begins with the byte selects and not with an add. Of the first
-  // length byte only the sign of its window position is kept (len_gone),
-  // because nothing else of it is read.
+  // The header start and the last length byte are relative to the first
+  // byte of the beat, and lie before it (negative) where the header began in
+  // an earlier beat. The type byte and the first length byte are kept as
+  // window indices (beat position + 16), so that both are read from the
+  // residue too, and all three are kept beside the header start, so that a
+  // pass begins with the byte selects and not with an add. Of the first
+  // length byte only its decoded index (len_hot) and its sign (len_gone)
+  // are kept, because nothing else of it is read.
   logic signed [H_W-1:0] hdr;
-  logic signed [8:0]     type_pos;
+  logic signed [8:0]     type_win;
   logic                  len_gone;
   logic signed [8:0]     last_pos;
   logic [5:0]            tmpl;
@@ -107,14 +110,15 @@ module hfe_header
       return {start[H_W-1], start[7:0]};
   endfunction
 
-  // type byte, first length byte (window index) and last length byte
+  // type byte (window index), first length byte (window index) and last
+  // length byte (beat position)
   function automatic logic [26:0] start_pos(input logic signed [H_W-1:0] start,
                                             input logic [31:0]           cls);
     logic signed [8:0] base;
     logic [6:0]        last;
     base = clamp_pos(start);
     last = {1'b0, cls[13:8]} + {5'd0, cls[15:14]};
-    return {base + {2'd0, last}, base + {3'd0, cls[13:8]} + 9'sd16, base + {3'd0, cls[5:0]}};
+    return {base + {2'd0, last}, base + {3'd0, cls[13:8]} + 9'sd16, base + {3'd0, cls[5:0]} + 9'sd16};
   endfunction
 
   logic [31:0]       class_entry [4];
@@ -209,6 +213,7 @@ module hfe_header
   // Type byte and template
   // ===========================================================================
   logic signed [8:0] count9;
+  logic signed [8:0] count16;
   logic              type_in;
   logic [7:0]        type_byte;
   logic [191:0]      map_row;
@@ -217,9 +222,12 @@ module hfe_header
   logic [5:0]        tmpl_new;
   logic              tmpl_ok_new;
 
+  // The type byte is read anywhere in the window, residue included: a class
+  // write can move it behind the beat's first byte before it was read.
   assign count9      = {2'd0, r3_count};
-  assign type_in     = (type_pos >= 9'sd0) && (type_pos < count9);
-  assign type_byte   = window[128 + 8*type_pos[5:0] +: 8];
+  assign count16     = count9 + 9'sd16;
+  assign type_in     = (type_win >= 9'sd0) && (type_win < count16);
+  assign type_byte   = window[8*type_win[6:0] +: 8];
   assign map_row     = type_map[192*r3_class +: 192];
   assign tmpl_mapped = map_row[6*type_byte[4:0] +: 6];
   assign type_hit    = ~tmpl_ok & type_en & type_in;
@@ -343,7 +351,10 @@ module hfe_header
 
   assign len_known = len_ok | len_in;
 
-  // start and positions of the next header in the same window (1 to 63)
+  // Start and positions of the next header in the same window. The start
+  // lies from -15 to 63: a length read from the residue after a class write
+  // can put it before the beat's first byte, after the length field's last
+  // byte, so it is kept signed.
   logic [8:0] hdr9;
   logic [8:0] base_ge  [4];
   logic [8:0] base_lt  [4];
@@ -353,7 +364,7 @@ module hfe_header
 
   assign hdr9    = hdr[8:0];
   assign offs[0] = 9'd0;
-  assign offs[1] = {3'd0, type_off};
+  assign offs[1] = {3'd0, type_off} + 9'd16;
   assign offs[2] = {3'd0, len_off} + 9'd16;
   assign offs[3] = {2'd0, len_off + {5'd0, len_size}};
 
@@ -511,8 +522,8 @@ module hfe_header
 
   always_ff @(posedge pass_gclk) begin
     if (r3_repass) begin
-      hdr       <= {{(H_W-9){1'b0}}, pass_new[0]};
-      type_pos  <= pass_new[1];
+      hdr       <= {{(H_W-9){pass_new[0][8]}}, pass_new[0]};
+      type_win  <= pass_new[1];
       len_gone  <= pass_new[2][8];
       len_hot   <= hot_new;
       last_pos  <= pass_new[3];
@@ -521,7 +532,7 @@ module hfe_header
       len_ok    <= 1'b0;
     end else if (sel_forward) begin
       hdr       <= out_hdr_pos;
-      type_pos  <= fwd_pos[1];
+      type_win  <= fwd_pos[1];
       len_gone  <= fwd_pos[2][8];
       len_hot   <= (close || init_slot) ? hot_offs : hot_keep;
       last_pos  <= fwd_pos[3];
@@ -532,7 +543,7 @@ module hfe_header
       next_add  <= out_next_add;
     end else begin
       hdr       <= enter_hdr;
-      type_pos  <= enter_pos[8:0];
+      type_win  <= enter_pos[8:0];
       len_gone  <= enter_pos[17];
       len_hot   <= hot_enter;
       last_pos  <= enter_pos[26:18];
