@@ -331,10 +331,10 @@ reset need not be asserted or released in step with either clock.
 
 While the core is in reset, and from one cycle before it enters reset,
 ``s_axis_tready`` and ``m_rec_valid`` are low. A reset of either domain
-discards a ring command in flight, and the class table and type map
-return to zero, so the ring master repeats its commands after a reset.
-The effect of each reset alone is given in the specification, section
-6.2, table 9.
+discards a ring command in flight, so the ring master repeats its
+commands after a reset. A core reset also returns the class table and
+type map to zero, and a ring reset alone keeps them. The effect of each
+reset alone is given in the specification, section 6.2, table 9.
 
 7. Register ring
 ================
@@ -353,8 +353,8 @@ specification, section 7):
 
 * Send the status byte as 0. The addressed node sets done (0x1) or busy
   (0x2) in it.
-* Repeat every frame marked busy. A frame sent directly behind a command
-  is always marked busy, because the command stays pending until its
+* Repeat every frame marked busy. A frame sent close behind a command
+  can be marked busy, because the command stays pending until its
   acknowledge has crossed back.
 * Read a template in two frames. The first is marked busy and starts the
   read, and a repeat of the same frame returns the 32 bytes. Any other

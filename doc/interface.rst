@@ -54,11 +54,12 @@ Every data port is registered inside the block. Widths are for L lanes.
 2.1 Stream input
 ----------------
 
-``s_axis_tready`` comes from a register. The ingress has a two-entry skid
-buffer, so a beat offered in the cycle in which ``s_axis_tready`` falls is
-still accepted. The ready is low while the core is in reset and in the
-last cycle before it enters reset (the specification, section 6.2). A ring command bubble
-(the specification, section 7.4) takes the place of one beat.
+A beat is taken at each ``clk`` edge with ``s_axis_tvalid`` and
+``s_axis_tready`` both 1. The ingress has a two-entry skid buffer, which
+lets the ready come from a register. The ready is low around a core
+reset for the ``clk`` edges given in the specification, section 6.2. A
+ring command bubble (the specification, section 7.4) takes the place of
+one beat.
 
 2.2 Record output
 -----------------
@@ -119,9 +120,11 @@ The node writes status bits [1:0] and passes bits [7:2] unchanged.
    =========================================================  ===========
 
 A frame that is marked done issues its command when the status byte
-passes. The pending state ends when the acknowledge has crossed back, two
-to three ``ring_clk`` cycles after the core has acted, so a frame sent
-directly behind a command is always marked busy. A template read frame
+passes, and a template read frame that returns data issues none. The
+pending state ends when the acknowledge has crossed back, at the second
+``ring_clk`` edge after the core has acted (the third when the first
+synchronizer flop misses the acknowledge). A frame whose command byte is
+sampled at that edge or earlier is marked busy. A template read frame
 whose number matches held data has the data inserted from byte 3 as it
 passes, before its length is known, so a short frame of that kind leaves
 with some data bytes replaced. The data are then kept for a full frame.
@@ -131,10 +134,11 @@ cut and the rest of it is dropped until ``ring_in_frame`` falls.
 
 A byte that enters outside a frame leaves unchanged on ``ring_out_data``
 one ``ring_clk`` cycle later, with ``ring_out_frame`` = 0, and so does the
-dropped rest of a cut frame. During a ring reset, ``ring_out_data`` is 0
-from the fourth ``ring_clk`` edge after ``ring_rst_n`` falls until the
-fourth edge after it rises, except from the third edge after ``rst_n``
-falls until the third edge after it rises, when the node passes bytes.
+dropped rest of a cut frame. During a ring reset, ``ring_out_data`` and
+``ring_out_frame`` are 0 from the fourth ``ring_clk`` edge after
+``ring_rst_n`` falls until the fourth edge after it rises, except from
+the third edge after ``rst_n`` falls until the third edge after it
+rises, when the node passes bytes.
 
 4. Registers reached over the ring
 ==================================
@@ -170,7 +174,9 @@ order between records of different flows follows the order of their beats.
    drain and a same-flow fetch in R1 or R2       the drain waits until the fetch leaves R2
    write-back while the flow has an entry        the entry is replaced
    write-back with the buffer full               R0 to R6 hold until an entry drains
-   template read by a beat and a ring command    stream order; the bubble is its own slot at R3
+   beat and template, class or type map command  stream order, since the bubble is its own slot
+                                                 (beats accepted before the bubble use the old
+                                                 contents, later ones the new)
    context initialization and segments of        segments accepted before the bubble use the
    the same flow                                 old context, later ones the new one
    ring frame while a command is pending         busy; the master repeats the frame

@@ -104,8 +104,10 @@ header of that class.
    Bits       Name        Meaning
    =========  ==========  ========================================================
    [5:0]      type_off    byte offset of the type byte from the header start
-   [6]        type_en     1: the type byte selects the template; 0: the flow's
-                          base template is used for every header
+   [6]        type_en     1: the type byte selects the template; 0: every header
+                          uses the flow's template, which is the base template
+                          of its context initialization or the last one taken
+                          from the type map while type_en was 1
    [7]        len_be      1: length field is big-endian; 0: little-endian
    [13:8]     len_off     byte offset of the length field's first byte
    [15:14]    len_size    length field size minus one (1 to 4 bytes)
@@ -118,7 +120,7 @@ For a header that starts at stream position ``h``:
 * Its template is chosen when its type byte (position ``h + type_off``)
   is in the window. With ``type_en`` = 1 the template number is
   ``type_map[class][type_byte[4:0]]``. With ``type_en`` = 0 the template
-  is the flow's base template and is known from the header's start.
+  is the flow's template (table 2) and is known from the header's start.
 * Its PDU length is read when the last byte of the length field is in the
   window. The field value ``v`` is unsigned. With ``end = len_off +
   len_size + 1`` (the offset just past the field) and
@@ -129,6 +131,14 @@ For a header that starts at stream position ``h``:
   at or below ``wend``. The next header then becomes current. If it
   starts below ``wend`` it is parsed in the same window, in another pass
   (section 4.3).
+
+A class write can move a type byte or length field behind the beat's
+first byte before it is read. Such a field is still read while it lies in
+window bytes 0 to 15, and a length read there can put the next header's
+start up to 15 bytes before the beat. A type byte or length field that a
+class write places behind the window, even in part, is never read, so
+that header gets no template or never closes until a later class write
+or the flow's next context initialization.
 
 The type map holds 32 entries of 6 bits for each class, indexed by the
 low five bits of the type byte.
@@ -162,8 +172,8 @@ last byte is below ``wend``. Each such field gives one record, with two
 exceptions:
 
 * A field whose last byte lies before the beat (window byte below 16),
-  which only an out-of-order template or a type byte placed after the
-  field can cause, is skipped without a record.
+  which only an out-of-order template, a type byte placed after the
+  field or a class write can cause, is skipped without a record.
 * Nothing is taken for a header whose template is not yet known.
 
 The first field whose last byte is at or above ``wend`` stops the header
@@ -267,7 +277,13 @@ cycle of input.
 The block accepts one beat per cycle when there is no contention, no
 back-pressure and the fetches and write-backs do not collide on a bank.
 When every fetch and write-back falls in one bank it accepts at least one
-beat every two cycles.
+beat every two cycles on one-beat segments of distinct flows. This is a
+rate over the cycles in which a beat is offered: on that traffic, stalled
+cycles outnumber accepting ones by at most one over any run of offered
+cycles. When beats return to a flow whose write-back still waits in the
+buffer, two stalled cycles can follow each other and the rate can fall
+below one beat in two cycles, because a drain that the bank picked a
+cycle ahead for that flow is dropped when the flow's fetch enters R1.
 
 4.5 Throughput on full beats
 ----------------------------
@@ -404,7 +420,7 @@ state macro, each single-ported. The residue word holds residue byte k
    ========  ============  ======================================================
    [1:0]     class         protocol class
    [7:2]     tmpl          template of the current header; for a class with
-                           type_en = 0, the base template of the flow
+                           type_en = 0, the flow's template (table 2)
    [8]       tmpl_ok       the current header's template is known
    [9]       len_ok        the current header's PDU length is known
    [29:10]   next_pos      next header start minus the flow's next stream byte
@@ -472,6 +488,8 @@ port busy, so drains into that bank wait during other holds.
 
 ``ring_clk`` is asynchronous to ``clk``. The only paths between them are
 the ring command crossing (section 7.3) and the reset crossings.
+``ring_clk`` may stop while no frame passes and neither reset is
+asserted. The core goes on parsing.
 
 6.2 Resets
 ----------
@@ -480,17 +498,18 @@ the ring command crossing (section 7.3) and the reset crossings.
 asynchronous at its pin and passes on both edges through a two-flop
 synchronizer in its own domain, followed by one more register. Every
 register takes the synchronized reset synchronously. ``s_axis_tready``
-and ``m_rec_valid`` are forced low from the cycle after the second
-synchronizer flop falls, one cycle before the core enters reset, and
-rise no earlier than one cycle after the core leaves reset.
+and ``m_rec_valid`` are low from the second ``clk`` edge after ``rst_n``
+falls, and rise no earlier than the fourth ``clk`` edge after it rises
+(each one edge later when the first synchronizer flop misses the
+change).
 
 Each reset is also synchronized into the other domain, straight from its
 pin. The ring command crossing is held in reset on both sides while
-either reset is asserted. The template read data register has no reset,
-so a core reset that meets a repeat read frame cannot replace the data
-that the node is inserting. The crossing is safe only while ``clk`` gives
-at least two edges in every ``ring_clk`` period, which the clock ratio
-of table 8 meets many times over.
+either reset is asserted. A reset of either domain discards held
+template read data. A repeat read frame that a core reset meets leaves
+its later data bytes as sent and is marked busy. The crossing is safe
+only while ``clk`` gives at least two edges in every ``ring_clk``
+period, which the clock ratio of table 8 meets many times over.
 
 .. table:: Table 9. Effect of each reset alone
 
@@ -516,7 +535,8 @@ of table 8 meets many times over.
 A discarded command is never executed, and a command is never executed
 twice. A command whose frame was marked done but which was discarded by a
 reset before it ran is lost, so the ring master repeats its commands after
-a reset. The class table and type map reset to zero.
+a reset. A core reset returns the class table and type map to zero, and
+a ring reset alone keeps them.
 
 Each reset must stay low for at least 40 ``clk`` cycles and 5
 ``ring_clk`` cycles. That covers the two-flop synchronizers in both
