@@ -653,6 +653,85 @@ package hfe_stim_pkg;
   endclass
 
   // ----------------------------------------------------------------
+  // Class fields moved into the residue
+  // ----------------------------------------------------------------
+
+  // Flow, class and templates of the residue cases
+  localparam int RES_FLOW  = 77;
+  localparam int RES_CLASS = 1;
+  localparam int RES_TYPE  = 25;
+  localparam int RES_NEAR  = 5;
+  localparam int RES_FAR   = 6;
+
+  // A class write between beats 1 and 2 moves the type byte (or the length
+  // field) of the header at 0 to byte 20, which beat 1 has already brought
+  // in, so beat 2 finds it at window byte 6. Expected records are listed
+  // by beat, descriptor index and the stream position of the field's end.
+  class residue_case;
+    string        name;
+    logic [255:0] near_word;
+    logic [255:0] far_word;
+    logic [31:0]  entry;
+    logic [31:0]  moved_entry;
+    logic [7:0]   bytes[100];
+    int           cuts[$];
+    int           exp_beat[$];
+    int           exp_field[$];
+    int           exp_end[$];
+
+    function void expect_record(int beat, int field, int last);
+      exp_beat.push_back(beat);
+      exp_field.push_back(field);
+      exp_end.push_back(last);
+    endfunction
+
+    function new(bit length_case, prng r);
+      near_word = '0;
+      far_word = '0;
+      for (int i = 0; i < 4; i++) begin
+        near_word[16*i +: 16] = descriptor(32 + 2 * i, 1);
+        far_word[16*i +: 16] = descriptor(33 + 2 * i, 1);
+      end
+      foreach (bytes[i])
+        bytes[i] = r.byte8();
+
+      // type byte: PDU length 100 at 0, type byte moved from 40 to 20
+      if (!length_case) begin
+        name = "type byte";
+        entry = class_entry(40, 1, 0, 0, 1, 0, 8'h00);
+        moved_entry = class_entry(20, 1, 0, 0, 1, 0, 8'h00);
+        bytes[0] = 8'd100;
+        bytes[20] = 8'(RES_TYPE);
+        cuts = '{30, 30};
+        for (int i = 0; i < 4; i++)
+          expect_record(2, i, 32 + 2 * i);
+        return;
+      end
+
+      // length: moved from 50 to 20, so the next header starts at 25
+      // inside beat 2, and its own type byte at 65 comes with beat 3
+      name = "length";
+      entry = class_entry(40, 1, 0, 50, 1, 0, 8'h00);
+      moved_entry = class_entry(40, 1, 0, 20, 1, 0, 8'h00);
+      bytes[20] = 8'd25;
+      bytes[45] = 8'd200;
+      bytes[50] = 8'd100;
+      bytes[65] = 8'(RES_TYPE);
+
+      // header at 0 on template 6
+      if (bytes[40][4:0] == 5'(RES_TYPE))
+        bytes[40][0] = ~bytes[40][0];
+      cuts = '{30, 30, 40};
+      for (int i = 0; i < 4; i++)
+        expect_record(2, i, 33 + 2 * i);
+
+      // fields 0 and 1 of the header at 25 end before beat 3
+      expect_record(3, 2, 61);
+      expect_record(3, 3, 63);
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------
   // Keep patterns
   // ----------------------------------------------------------------
 

@@ -203,6 +203,19 @@ module hfe_tb;
   int              idle_run = 0;
   bit              init_sent = 0;
 
+  // records kept for the directed checks
+  typedef struct {
+    int          flow;
+    int          field;
+    logic [63:0] chunk;
+    logic [7:0]  mask;
+    int          lane;
+  } seen_t;
+
+  bit       capture_on = 0;
+  seen_t    captured[$];
+  int       residue_misses = 0;
+
   // ready pattern
   int       ready_mode = 0;
   int       ready_pct = 50;
@@ -390,9 +403,13 @@ module hfe_tb;
 
     if (v != '0 && m_rec_ready) begin
       for (int k = 0; k < L; k++)
-        if (v[k])
+        if (v[k]) begin
+          if (capture_on)
+            captured.push_back('{int'(m_rec_flow[10*k +: 10]), int'(m_rec_field[4*k +: 4]),
+                                 m_rec_chunk[64*k +: 64], m_rec_mask[8*k +: 8], k});
           model.observe(m_rec_flow[10*k +: 10], m_rec_field[4*k +: 4], m_rec_chunk[64*k +: 64],
                         m_rec_mask[8*k +: 8], k, present_cycle, cycle);
+        end
     end
     hold_now = (v != '0) && !m_rec_ready;
     prev_hold = hold_now;
@@ -1500,6 +1517,118 @@ module hfe_tb;
     wait_sent();
   endtask
 
+  // A record that the directed cases did not expect is reported, and the
+  // case goes on, so that every mismatch of the run is seen.
+  function automatic void residue_miss(string msg);
+    $display("BENCH FAIL: %s", msg);
+    residue_misses++;
+  endfunction
+
+  function automatic void push_residue_beat(residue_case rc, int first, int n);
+    beat_t b;
+    b.flow = RES_FLOW;
+    b.st = 1;
+    b.en = 1;
+    b.idle = 0;
+    b.n = n;
+    b.compact = '0;
+    for (int k = 0; k < n; k++)
+      b.compact[8*k +: 8] = rc.bytes[first + k];
+    spread(rng, n, b.compact, b.keep, b.data);
+    b.lat_mode = LAT_ALONE;
+    beat_q.push_back(b);
+  endfunction
+
+  // The beat's records against the case's own list, apart from the model.
+  // Each of these beats has records of one header only, so record k of
+  // the beat is on lane k mod L.
+  function automatic void check_residue_beat(residue_case rc, int beat);
+    int    want[$];
+    string fields;
+    string ends;
+    foreach (rc.exp_beat[i])
+      if (rc.exp_beat[i] == beat)
+        want.push_back(i);
+    fields = "";
+    ends = "";
+    foreach (want[i]) begin
+      fields = {fields, (i > 0) ? ", " : "", $sformatf("%0d", rc.exp_field[want[i]])};
+      ends = {ends, (i > 0) ? ", " : "", $sformatf("%0d", rc.exp_end[want[i]])};
+    end
+    if (captured.size() != want.size())
+      residue_miss($sformatf("%s case, beat %0d: %0d records of flow %0d, expected %0d (fields %s ending at stream bytes %s)",
+                             rc.name, beat, captured.size(), RES_FLOW, want.size(), fields, ends));
+    foreach (captured[k]) begin
+      logic [63:0] chunk;
+      int          last;
+      if (k >= want.size()) begin
+        residue_miss($sformatf("%s case, beat %0d: extra record flow %0d field %0d chunk %016h lane %0d",
+                               rc.name, beat, captured[k].flow, captured[k].field, captured[k].chunk,
+                               captured[k].lane));
+        continue;
+      end
+      last = rc.exp_end[want[k]];
+      for (int j = 0; j < 8; j++)
+        chunk[8*j +: 8] = rc.bytes[last - 7 + j];
+
+      // one-byte fields: mask bit 7 alone
+      if (captured[k].flow != RES_FLOW || captured[k].field != rc.exp_field[want[k]] ||
+          captured[k].chunk != chunk || captured[k].mask != 8'h80 || captured[k].lane != k % L)
+        residue_miss($sformatf("%s case, beat %0d, record %0d: got flow %0d field %0d chunk %016h mask %02h lane %0d; expected flow %0d field %0d chunk %016h (stream bytes %0d to %0d) mask 80 lane %0d",
+                               rc.name, beat, k, captured[k].flow, captured[k].field, captured[k].chunk,
+                               captured[k].mask, captured[k].lane, RES_FLOW, rc.exp_field[want[k]], chunk,
+                               last - 7, last, k % L));
+    end
+  endfunction
+
+  task automatic run_residue_case(residue_case rc);
+    int st;
+    int first;
+    power_up();
+    write_template(RES_NEAR, rc.near_word);
+    write_template(RES_FAR, rc.far_word);
+    write_class(RES_CLASS, rc.entry);
+    for (int i = 0; i < 32; i++)
+      write_type(RES_CLASS, i, (i == RES_TYPE) ? RES_NEAR : RES_FAR);
+    ring_sync();
+    do
+      init_flow(RES_FLOW, RES_CLASS, RES_FAR, st);
+    while (st != ST_DONE);
+    ring_sync();
+
+    // The class write has acted once the next frame is done, so beat 2
+    // is behind its bubble.
+    first = 0;
+    foreach (rc.cuts[i]) begin
+      if (i == 1) begin
+        write_class(RES_CLASS, rc.moved_entry);
+        ring_sync();
+      end
+      wait_quiet();
+      captured = {};
+      capture_on = 1;
+      push_residue_beat(rc, first, rc.cuts[i]);
+      wait_quiet();
+      capture_on = 0;
+      check_residue_beat(rc, i + 1);
+      first = first + rc.cuts[i];
+    end
+  endtask
+
+  // Each case starts from reset, so a miss in the first leaves the model
+  // nothing owed in the second.
+  task automatic residue_cases();
+    residue_case rc;
+    for (int c = 0; c < 2; c++) begin
+      rc = new(c == 1, rng);
+      run_residue_case(rc);
+    end
+    if (residue_misses > 0)
+      fail($sformatf("%0d mismatches in the residue cases", residue_misses));
+    else
+      $display("residue cases: %0d records as listed", model.records_seen);
+  endtask
+
   task automatic test_passes();
     bit taken[int];
     int fl[$];
@@ -1509,6 +1638,12 @@ module hfe_tb;
     int fc;
     int fd;
     int fh[$];
+
+    // type byte and length field in the residue, from reset
+    residue_cases();
+    if (model.failed)
+      return;
+
     fa = pick_new_flow(0, taken);
     fb = pick_new_flow(1, taken);
     fc = pick_new_flow(2, taken);
