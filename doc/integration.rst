@@ -468,32 +468,41 @@ without contention (r13 sign-off bench).
 
 .. table:: Table 11. Hand-off views
 
-   ==================  ==============================================================
-   File                Content
-   ==================  ==============================================================
-   ``hfe.v``           netlist without physical-only cells (taps, fillers)
-   ``hfe_pg.v``        netlist with every cell and its supply connections
-   ``hfe.lef``         abstract (pins, M7 obstructions of section 4, every other
-                       layer obstructed)
-   ``hfe.spef``        extracted parasitics, one file for every corner (the kit has
-                       one rule set)
-   ``hfe_ss.lib``      timing model at SS, functional mode
-   ``hfe_tt.lib``      timing model at TT, functional mode
-   ``hfe_ff.lib``      timing model at FF, functional mode
-   ``hfe_func.sdc``    functional mode constraints with the port budgets counted
-                       from named reference registers
-   ``hfe_shift.sdc``   scan shift mode constraints, in the same form
-   ``hfe.gds``         the final layout
-   ==================  ==============================================================
+   ======================  ==============================================================
+   File                    Content
+   ======================  ==============================================================
+   ``hfe.v``               netlist without physical-only cells (taps, fillers)
+   ``hfe_pg.v``            netlist with every cell and its supply connections
+   ``hfe.lef``             abstract (pins, M7 obstructions of section 4, every other
+                           layer obstructed)
+   ``hfe.spef``            extracted parasitics, one file for every corner (the kit has
+                           one rule set)
+   ``hfe_ss.lib``          late timing model at SS, functional mode (max library)
+   ``hfe_tt.lib``          late timing model at TT, functional mode (max library)
+   ``hfe_ff.lib``          late timing model at FF, functional mode (max library)
+   ``hfe_ss_early.lib``    early timing model at SS, functional mode (min library)
+   ``hfe_tt_early.lib``    early timing model at TT, functional mode (min library)
+   ``hfe_ff_early.lib``    early timing model at FF, functional mode (min library)
+   ``hfe_func.sdc``        functional mode constraints with the port budgets counted
+                           from named reference registers
+   ``hfe_shift.sdc``       scan shift mode constraints, in the same form
+   ``hfe.gds``             the final layout
+   ======================  ==============================================================
 
 Run r13 wrote every view but ``hfe_tt.lib``. Its two SDC views are copies
 of the mode constraints, which take the port budgets from the sign-off
 helper ``/opt/signoff/sdc.tcl`` and need it at the top level. Its models
 were written with the constraints' port loads (``set_load``) in place,
-which the later views leave out. The timing models carry no OCV derate,
-because the model writer leaves the constraints' derates out, so the top
-level applies its own. Every timing figure that rests on the SRAM macros
-uses their typical-only views with a 10% derate and is an estimate.
+which the later views leave out. Each corner has two timing models. The
+late model holds the longest path of each clock-to-output arc and the
+early model the shortest, and the two are otherwise equal, so the top
+level reads the early model as the corner's min library and the late
+model as its max library (in OpenSTA, ``read_liberty -min`` and
+``-max``). The early arcs keep the late arcs' load dependence. The timing
+models carry no OCV derate, because the model writer leaves the
+constraints' derates out, so the top level applies its own. Every
+timing figure that rests on the SRAM macros uses their typical-only
+views with a 10% derate and is an estimate.
 
 11.2 View checks
 ----------------
@@ -522,14 +531,15 @@ and three more. ``check-views-sdc`` times each mode at each corner under
 its constraints and under the standalone view
 (``scripts/port_slacks.tcl``) and compares the port slacks within 2 ps
 (``scripts/compare_slacks.tcl``). ``check-views-model`` times each
-corner's model as the only cell of a wrapper and compares it
-with the flat block within 2 ps. ``make check-handoff``
+corner's late and early models, as the max and min libraries of the
+only cell of a wrapper, and compares every port's setup and hold slack,
+outputs included, with the flat block within 2 ps. ``make check-handoff``
 (``scripts/check_handoff.sh``) requires approved cells only in the final
 database and the netlist, and every reserved M7 track free in the
 database and the abstract. ``make views-check-bad`` runs each check on
 its bad case in ``tests/cases/`` (``views_sdc_bad.sh``,
-``views_model_bad.tcl``, ``check_handoff_bad.sh``), on which it must
-fail, and ``make signoff`` runs both targets. These checks came after
+``views_model_bad.tcl``, ``views_model_early_bad.tcl``,
+``check_handoff_bad.sh``), on which it must fail, and ``make signoff`` runs both targets. These checks came after
 run r13 and were run on r13's final database and parasitics, with the
 views written again from it:
 
@@ -552,13 +562,13 @@ views written again from it:
                                track and an abstract obstruction on one fail
    ==========================  ==================================================
 
-Two limits of the models stand. Against sign-off's derated timing their
-input arcs at SS are optimistic by up to 35 ps for setup and 26 ps for
-hold, so the top level must apply its own derates. Output hold is not
-modelled: a Liberty arc holds one delay table, the late one, so the
-model's hold at the outputs is optimistic by up to 206 ps at SS, 152 ps
-at TT and 123 ps at FF (all on ``s_axis_tready``; the median port is
-off by 9 to 17 ps). The reset inputs, bounded by ``set_max_delay
+Against sign-off's derated timing the models' input arcs at SS are
+optimistic by up to 35 ps for setup and 26 ps for hold (run r13), so the
+top level must apply its own derates. Run r13's models held the late
+clock-to-output table alone, which made output hold optimistic by up to
+206 ps at SS (``s_axis_tready``). The early models carry the shortest
+paths, and the model check judges output hold within its 2 ps
+tolerance. The reset inputs, bounded by ``set_max_delay
 -ignore_clock_latency``, and the clock ports have no arc of their own.
 
 12. Open items
@@ -581,8 +591,9 @@ run r13.
    Sign-off verdict             SIGNOFF OPEN, 27 checks passed, slack open
    DRC                          no marker in the 88 of 440 windows judged, the other 352
                                 windows not run
-   Timing models                no OCV derate; output hold optimistic by up to 206 ps
-                                at SS (section 11.3)
+   Timing models                no OCV derate (section 11.3); r13's models had no early
+                                arcs, so their output hold was optimistic by up to 206 ps
+                                at SS
    SRAM models                  typical-only, so timing, power and IR drop are estimates
    Port register spread         44.5 ps at SS against a 45.45 ps limit, met by less
                                 than 1 ps

@@ -25,6 +25,9 @@ VIEW_FILES := \
     $(VIEWS)/hfe_ss.lib \
     $(VIEWS)/hfe_tt.lib \
     $(VIEWS)/hfe_ff.lib \
+    $(VIEWS)/hfe_ss_early.lib \
+    $(VIEWS)/hfe_tt_early.lib \
+    $(VIEWS)/hfe_ff_early.lib \
     $(VIEWS)/hfe_func.sdc \
     $(VIEWS)/hfe_shift.sdc \
     $(VIEWS)/hfe.gds
@@ -101,14 +104,16 @@ MODEL_INPUTS := $(FINAL_ODB) $(VIEWS)/hfe.spef $(VIEWS_WORK)/hfe_func_model.sdc 
     flow/views_model.tcl flow/platform.tcl flow/seq_slvt.tcl
 MODEL_ENV    := VIEWS_SPEF=$(VIEWS)/hfe.spef VIEWS_SDC=$(VIEWS_WORK)/hfe_func_model.sdc
 
-$(VIEWS)/hfe_ss.lib: $(MODEL_INPUTS)
-	$(call views_session,model_ss,flow/views_model.tcl,$(MODEL_ENV) VIEWS_CORNER=slow VIEWS_LIB=$@)
+# Each session writes the corner's late model and its early model, the
+# min library for hold at the top level.
+$(VIEWS)/hfe_ss.lib $(VIEWS)/hfe_ss_early.lib &: $(MODEL_INPUTS)
+	$(call views_session,model_ss,flow/views_model.tcl,$(MODEL_ENV) VIEWS_CORNER=slow VIEWS_LIB=$(VIEWS)/hfe_ss.lib VIEWS_EARLY_LIB=$(VIEWS)/hfe_ss_early.lib)
 
-$(VIEWS)/hfe_tt.lib: $(MODEL_INPUTS)
-	$(call views_session,model_tt,flow/views_model.tcl,$(MODEL_ENV) VIEWS_CORNER=typical VIEWS_LIB=$@)
+$(VIEWS)/hfe_tt.lib $(VIEWS)/hfe_tt_early.lib &: $(MODEL_INPUTS)
+	$(call views_session,model_tt,flow/views_model.tcl,$(MODEL_ENV) VIEWS_CORNER=typical VIEWS_LIB=$(VIEWS)/hfe_tt.lib VIEWS_EARLY_LIB=$(VIEWS)/hfe_tt_early.lib)
 
-$(VIEWS)/hfe_ff.lib: $(MODEL_INPUTS)
-	$(call views_session,model_ff,flow/views_model.tcl,$(MODEL_ENV) VIEWS_CORNER=fast VIEWS_LIB=$@)
+$(VIEWS)/hfe_ff.lib $(VIEWS)/hfe_ff_early.lib &: $(MODEL_INPUTS)
+	$(call views_session,model_ff,flow/views_model.tcl,$(MODEL_ENV) VIEWS_CORNER=fast VIEWS_LIB=$(VIEWS)/hfe_ff.lib VIEWS_EARLY_LIB=$(VIEWS)/hfe_ff_early.lib)
 
 $(VIEWS)/hfe.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -197,14 +202,14 @@ check-views-sdc-bad: $(VIEWS_SDC_DIR)/func_slow_original.tsv $(VIEWS_SDC_DIR)/fu
 # Timing model check
 # ==================================================================
 
-# The model of each corner is timed as the only cell of a wrapper in
-# plain OpenSTA and compared port by port with the flat block at that
+# The models of each corner, late as the max library and early as the
+# min library, are timed as the only cell of a wrapper in plain OpenSTA
+# and compared port by port, setup and hold, with the flat block at that
 # corner under the same boundary constraints, both without derates. The
 # model interpolates its output tables between load points, which left
-# 1.3 ps at SS. Clock ports carry no port arc of their own. The reset pins are bounded by set_max_delay
-# -ignore_clock_latency, which a setup arc cannot hold. A model holds
-# one clock-to-output table an arc, the late one, so output hold is
-# reported and not judged.
+# 1.3 ps at SS. Clock ports carry no port arc of their own. The reset
+# pins are bounded by set_max_delay -ignore_clock_latency, which a setup
+# arc cannot hold.
 VIEWS_MODEL_DIR          := $(VIEWS_WORK)/model_check
 VIEWS_MODEL_TOLERANCE_PS ?= 2
 VIEWS_MODEL_SKIP         := clk ring_clk rst_n ring_rst_n
@@ -212,43 +217,58 @@ VIEWS_LIB_SUFFIX_slow    := ss
 VIEWS_LIB_SUFFIX_typical := tt
 VIEWS_LIB_SUFFIX_fast    := ff
 
-# Flat slacks and boundary constraints, and model slacks, at corner $(1)
-define model_slacks
+# Flat slacks and boundary constraints at corner $(1)
+define flat_slacks
 $(VIEWS_MODEL_DIR)/flat_$(1).tsv: $(FINAL_ODB) $(VIEWS)/hfe.spef $(VIEWS_WORK)/hfe_func_boundary.sdc scripts/port_slacks.tcl \
     flow/platform.tcl flow/seq_slvt.tcl
 	$$(call views_session,model_check_flat_$(1),scripts/port_slacks.tcl,CHECK_CORNER=$(1) CHECK_SDC=$(VIEWS_WORK)/hfe_func_boundary.sdc CHECK_SPEF=$(VIEWS)/hfe.spef CHECK_ODB=$(FINAL_ODB) CHECK_OUT=$$@ CHECK_WRITE_SDC=$(VIEWS_MODEL_DIR)/boundary_$(1).sdc)
+endef
 
-$(VIEWS_MODEL_DIR)/$(3)_$(1).tsv: $(2) $(VIEWS_MODEL_DIR)/flat_$(1).tsv $(VIEWS)/hfe.v scripts/port_slacks.tcl
-	$$(call views_session,model_check_$(3)_$(1),scripts/port_slacks.tcl,CHECK_CORNER=$(1) CHECK_SDC=$(VIEWS_MODEL_DIR)/boundary_$(1).sdc CHECK_MODEL=$(2) CHECK_NETLIST=$(VIEWS)/hfe.v CHECK_OUT=$$@,$(VIEWS_STA))
+# Slacks at corner $(1) of late model $(2) with early model $(3), named $(4)
+define model_slacks
+$(VIEWS_MODEL_DIR)/$(4)_$(1).tsv: $(2) $(3) $(VIEWS_MODEL_DIR)/flat_$(1).tsv $(VIEWS)/hfe.v scripts/port_slacks.tcl
+	$$(call views_session,model_check_$(4)_$(1),scripts/port_slacks.tcl,CHECK_CORNER=$(1) CHECK_SDC=$(VIEWS_MODEL_DIR)/boundary_$(1).sdc CHECK_MODEL=$(2) CHECK_EARLY_MODEL=$(3) CHECK_NETLIST=$(VIEWS)/hfe.v CHECK_OUT=$$@,$(VIEWS_STA))
 endef
 
 $(foreach corner,$(VIEWS_CHECK_CORNERS),\
-    $(eval $(call model_slacks,$(corner),$(VIEWS)/hfe_$(VIEWS_LIB_SUFFIX_$(corner)).lib,model)))
+    $(eval $(call flat_slacks,$(corner)))\
+    $(eval $(call model_slacks,$(corner),$(VIEWS)/hfe_$(VIEWS_LIB_SUFFIX_$(corner)).lib,$(VIEWS)/hfe_$(VIEWS_LIB_SUFFIX_$(corner))_early.lib,model)))
 
 check-views-model: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_MODEL_DIR)/flat_$(corner).tsv $(VIEWS_MODEL_DIR)/model_$(corner).tsv)
 	@failed=0; \
 	for corner in $(VIEWS_CHECK_CORNERS); do \
 	    tclsh scripts/compare_slacks.tcl "model $$corner" $(VIEWS_MODEL_DIR)/flat_$$corner.tsv $(VIEWS_MODEL_DIR)/model_$$corner.tsv \
-	        $(VIEWS_MODEL_TOLERANCE_PS) -skip "$(VIEWS_MODEL_SKIP)" -no_output_hold || failed=1; \
+	        $(VIEWS_MODEL_TOLERANCE_PS) -skip "$(VIEWS_MODEL_SKIP)" || failed=1; \
 	done; \
 	exit $$failed
 
-# The check must reject an SS model with one setup arc moved.
+# The check must reject an SS late model with one setup arc moved, and
+# an SS early model with one clock-to-output arc moved.
 $(VIEWS_MODEL_DIR)/hfe_ss_bad.lib: $(VIEWS)/hfe_ss.lib tests/cases/views_model_bad.tcl
 	tclsh tests/cases/views_model_bad.tcl $< $@
 
-$(VIEWS_MODEL_DIR)/bad_slow.tsv: $(VIEWS_MODEL_DIR)/hfe_ss_bad.lib $(VIEWS_MODEL_DIR)/flat_slow.tsv $(VIEWS)/hfe.v scripts/port_slacks.tcl
-	$(call views_session,model_check_bad_slow,scripts/port_slacks.tcl,CHECK_CORNER=slow CHECK_SDC=$(VIEWS_MODEL_DIR)/boundary_slow.sdc CHECK_MODEL=$< CHECK_NETLIST=$(VIEWS)/hfe.v CHECK_OUT=$@,$(VIEWS_STA))
+$(VIEWS_MODEL_DIR)/hfe_ss_early_bad.lib: $(VIEWS)/hfe_ss_early.lib tests/cases/views_model_early_bad.tcl
+	tclsh tests/cases/views_model_early_bad.tcl $< $@
 
-check-views-model-bad: $(VIEWS_MODEL_DIR)/flat_slow.tsv $(VIEWS_MODEL_DIR)/bad_slow.tsv
-	@if tclsh scripts/compare_slacks.tcl "model slow, moved arc" $^ $(VIEWS_MODEL_TOLERANCE_PS) \
-	        -skip "$(VIEWS_MODEL_SKIP)" -no_output_hold > $(VIEWS_MODEL_DIR)/bad.txt; then \
-	    cat $(VIEWS_MODEL_DIR)/bad.txt; \
-	    echo "the model check passed a moved setup arc"; \
+$(eval $(call model_slacks,slow,$(VIEWS_MODEL_DIR)/hfe_ss_bad.lib,$(VIEWS)/hfe_ss_early.lib,bad))
+$(eval $(call model_slacks,slow,$(VIEWS)/hfe_ss.lib,$(VIEWS_MODEL_DIR)/hfe_ss_early_bad.lib,bad_early))
+
+# Runs the comparison of $(1) on table $(2), which must fail on port $(3)
+# and side $(4).
+define model_bad_case
+	@if tclsh scripts/compare_slacks.tcl "model slow, $(1)" $(VIEWS_MODEL_DIR)/flat_slow.tsv $(2) \
+	        $(VIEWS_MODEL_TOLERANCE_PS) -skip "$(VIEWS_MODEL_SKIP)" > $(2:.tsv=.txt); then \
+	    cat $(2:.tsv=.txt); \
+	    echo "the model check passed the $(1)"; \
 	    exit 1; \
 	fi; \
-	cat $(VIEWS_MODEL_DIR)/bad.txt; \
-	grep -q "^ *s_axis_tvalid *setup" $(VIEWS_MODEL_DIR)/bad.txt
+	cat $(2:.tsv=.txt); \
+	grep -q "^ *$(3) *$(4)" $(2:.tsv=.txt)
+endef
+
+check-views-model-bad: $(VIEWS_MODEL_DIR)/flat_slow.tsv $(VIEWS_MODEL_DIR)/bad_slow.tsv $(VIEWS_MODEL_DIR)/bad_early_slow.tsv
+	$(call model_bad_case,moved setup arc,$(VIEWS_MODEL_DIR)/bad_slow.tsv,s_axis_tvalid,setup)
+	$(call model_bad_case,moved early output arc,$(VIEWS_MODEL_DIR)/bad_early_slow.tsv,s_axis_tready,hold)
 
 check-views: check-views-sdc check-views-sdc-bad check-views-model check-views-model-bad
 

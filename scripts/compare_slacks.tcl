@@ -4,11 +4,11 @@
 # ==================================================================
 #
 # Usage: tclsh scripts/compare_slacks.tcl LABEL REFERENCE.tsv CANDIDATE.tsv TOLERANCE_PS
-#            [-worst] [-skip {PORT ...}] [-no_output_hold]
+#            [-worst] [-skip {PORT ...}]
 # Every port of the reference must be in the candidate with its setup
 # and hold slack within the tolerance. -worst compares the sessions'
-# worst setup and hold slacks too. Ports under -skip, and the hold slack
-# of outputs under -no_output_hold, are reported but not judged.
+# worst setup and hold slacks too. Ports under -skip are reported but
+# not judged.
 
 proc fail {message} {
     puts "$::label: FAIL: $message"
@@ -17,20 +17,18 @@ proc fail {message} {
 
 set label [lindex $argv 0]
 if {[llength $argv] < 4} {
-    fail "usage: compare_slacks.tcl LABEL REFERENCE CANDIDATE TOLERANCE_PS \[-worst\] \[-skip PORTS\] \[-no_output_hold\]"
+    fail "usage: compare_slacks.tcl LABEL REFERENCE CANDIDATE TOLERANCE_PS \[-worst\] \[-skip PORTS\]"
 }
 lassign $argv label reference candidate tolerance
-set with_worst  0
-set skip        {}
-set output_hold 1
+set with_worst 0
+set skip       {}
 set options [lrange $argv 4 end]
 while {[llength $options] > 0} {
     set options [lassign $options option]
     switch -- $option {
-        -worst          { set with_worst 1 }
-        -skip           { set options [lassign $options skip] }
-        -no_output_hold { set output_hold 0 }
-        default         { fail "unknown option $option" }
+        -worst  { set with_worst 1 }
+        -skip   { set options [lassign $options skip] }
+        default { fail "unknown option $option" }
     }
 }
 if {![string is double -strict $tolerance]} {
@@ -83,7 +81,7 @@ set actual   [read_table $candidate]
 # ==================================================================
 
 set largest   {setup 0.0 hold 0.0}
-set unjudged  {skipped 0.0 output_hold 0.0}
+set skipped   0.0
 set over      {}
 set compared  0
 dict for {name row} $expected {
@@ -104,11 +102,7 @@ dict for {name row} $expected {
     foreach {side reference_slack candidate_slack} $pairs {
         set delta [difference $reference_slack $candidate_slack]
         if {$name in $skip} {
-            dict set unjudged skipped [expr {max([dict get $unjudged skipped], $delta)}]
-            continue
-        }
-        if {!$output_hold && $side eq "hold" && [lindex $row 0] eq "output"} {
-            dict set unjudged output_hold [expr {max([dict get $unjudged output_hold], $delta)}]
+            set skipped [expr {max($skipped, $delta)}]
             continue
         }
         dict set largest $side [expr {max([dict get $largest $side], $delta)}]
@@ -131,10 +125,7 @@ foreach side {setup hold} {
 puts [format "%s: %d items, largest difference setup %.2f ps, hold %.2f ps, tolerance %.2f ps" \
     $label $compared [dict get $largest setup] [dict get $largest hold] $tolerance]
 if {[llength $skip] > 0} {
-    puts [format "%s: not judged: %s (largest difference %.2f ps)" $label [join $skip {, }] [dict get $unjudged skipped]]
-}
-if {!$output_hold} {
-    puts [format "%s: not judged: output hold (largest difference %.2f ps)" $label [dict get $unjudged output_hold]]
+    puts [format "%s: not judged: %s (largest difference %.2f ps)" $label [join $skip {, }] $skipped]
 }
 if {[llength $over] > 0} {
     foreach line [lrange $over 0 19] {

@@ -4,9 +4,10 @@
 #
 # Flat:  CHECK_CORNER=slow CHECK_SDC=... CHECK_SPEF=... CHECK_OUT=x.tsv
 #        openroad -no_splash -no_init -exit scripts/port_slacks.tcl
-# Model: CHECK_CORNER=slow CHECK_SDC=... CHECK_MODEL=hfe_ss.lib
+# Model: CHECK_CORNER=slow CHECK_SDC=... CHECK_MODEL=hfe_ss.lib CHECK_EARLY_MODEL=hfe_ss_early.lib
 #        CHECK_NETLIST=hfe.v CHECK_OUT=x.tsv sta -no_splash -no_init -exit scripts/port_slacks.tcl
-# The model is timed as the only cell of a wrapper with the block's ports.
+# The model is timed as the only cell of a wrapper with the block's ports,
+# the late model as the max library and the early one as the min library.
 
 proc fail {message} {
     puts "port_slacks: FAIL: $message"
@@ -29,13 +30,15 @@ file delete $out
 
 if {[info exists ::env(CHECK_MODEL)]} {
     set model $::env(CHECK_MODEL)
+    set early_model $::env(CHECK_EARLY_MODEL)
     set netlist $::env(CHECK_NETLIST)
-    foreach file [list $model $netlist $sdc] {
+    foreach file [list $model $early_model $netlist $sdc] {
         if {![file exists $file]} {
             fail "missing $file"
         }
     }
-    read_liberty $model
+    read_liberty -max $model
+    read_liberty -min $early_model
 
     # Wrapper with the block's ports, taken from the netlist view
     set channel [open $netlist]
