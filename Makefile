@@ -7,7 +7,7 @@ THREADS ?= 8
 BUILD   ?= build
 export THREADS BUILD
 
-.PHONY: all test test-function test-early test-reset-x check-cells-placed check-floorplan-placed ci-flow signoff model reset-x equiv equiv-bad lockstep lockstep-bad gate-enables clean
+.PHONY: all test test-function test-early test-reset-x check-cells-placed check-floorplan-placed ci-flow signoff model reset-x equiv equiv-bad lockstep lockstep-bad gate-enables one-bank-return clean
 
 all: place
 
@@ -110,10 +110,11 @@ signoff: gds
 reset-x:
 	bash scripts/reset_x_check.sh
 
-# RTL equivalence with the RTL of run r13, and the rule that no clock gate
+# RTL equivalence with the RTL of commit 8a93431, the header stage that
+# reads fields moved into the residue, and the rule that no clock gate
 # enable waits for the header pass decision. Each has a bad case that must
 # fail: a register without its re-pass hold, a gate on advance_r3.
-EQUIV_GOLD ?= 0eca8ff865901e45901609021f29797c6ba58e63
+EQUIV_GOLD ?= 8a934319780d0a68d0aefb3f36dcea0d472d0d33
 
 equiv:
 	bash tests/equiv/run.sh $(EQUIV_GOLD) $(BUILD)/equiv
@@ -142,6 +143,13 @@ gate-enables:
 	cp -r rtl design.json $(BUILD)/gate-enables-bad/
 	patch -s -d $(BUILD)/gate-enables-bad -p1 < tests/cases/gate_enable_late.patch
 	EQUIV_ROOT=$(BUILD)/gate-enables-bad yosys -q -c tests/equiv/gate_enables.tcl 2>&1 | grep 'enable cone: hfe/u_header.u_cg_class$$'
+
+# One-bank bench runs over a few flows in turn, which miss the rate at present
+ONE_BANK_SEEDS ?= 1 2 3
+ONE_BANK_ARGS  ?=
+
+one-bank-return:
+	ARGS="$(ONE_BANK_ARGS)" bash tests/one_bank/run.sh $(BUILD)/one_bank_return $(ONE_BANK_SEEDS)
 
 clean:
 	rm -rf $(BUILD)/*

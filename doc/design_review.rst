@@ -126,8 +126,10 @@ for the closure work and for the hand-off. The findings are numbered
 R13-1 to R13-6 for closure and H-1 and H-2 for the hand-off; T-1 and
 T-2 were found afterwards by the analysis of trials, and P-1 to P-3 by
 the lock-step runs and seed sweeps of run r23 (P-4 while checking
-P-1), and V-1 by run r25's view checks. The covering trials are
-those of run r14 unless the column says otherwise.
+P-1), and V-1 by run r25's view checks. F-1 and V-2 were found by
+later checks of the design and its views against the specification and
+the statement of work, and B-1 by a probe of the one-bank rate. The
+covering trials are those of run r14 unless the column says otherwise.
 
 .. list-table:: Table 3. Review of run r13
    :header-rows: 1
@@ -212,3 +214,18 @@ those of run r14 unless the column says otherwise.
      - found by run r25's Liberty model check, not by a review: the model's setup slack at ``scan_out[1]`` differed from the flat block's by 2.26, 2.04 and 2.39 ps at SS, TT and FF against the 2 ps tolerance; the port's buffer stood 46 um from its pin, which faced the blocked channel between the fourth state macro and the template macro, and the model's lumped-load table cannot hold the port wire's resistance times the top level's load (about 0.5 ps per fF); 29 of the 39 south pins stood in front of a macro or a channel
      - the south pins take only the spans of the south edge that no macro (with its halo) and no channel blockage reaches (``flow/pins.tcl``, specification section 10.2); ``scripts/check_floorplan.tcl`` fails a south pin in front of a macro or a channel; the tolerance is unchanged
      - the load sweep of ``scan_out[1]`` on r25's final database (``runs/r25_register_tree_root.rst`` section 7); the floorplan check on r25's placement (fails, 29 of 39 pins) and on its faulty copy with ``scan_out[1]`` in front of the template macro (fails); run r26 (from the floorplan on)
+   * - F-1
+     - serious
+     - a class write that moves a flow's type byte or length field to a position that an earlier beat has already brought in places it in the residue part of the next window; the header stage looked for the type byte among the beat's own bytes only, so the header never got a template, and a header pass that found the next header up to 15 bytes before the beat stored its start zero-extended, 512 bytes off, which misplaced the flow's later headers until its next context initialization
+     - the type byte is kept as a window index like the first length byte, with the offset folded into the adds where positions are loaded, so that the R3 pass loop gains no add, and the header pass sign-extends the next start (commit ``8a93431``, specification section 2.4)
+     - ``passes`` (two directed cases at its start: type byte and length moved to byte 20 between beats 1 and 2; both fail on the RTL before ``8a93431`` and pass on it; by hand at LANES = 5 too); ``make equiv`` against run r13's RTL leaves 13 register pairs unproven, all in the changed logic (header start sign bits, template known, template address), and proves 12,958; run r28
+   * - V-2
+     - serious
+     - the Liberty models held the late clock-to-output table only, so output hold at the top level was optimistic (206 ps at SS on ``s_axis_tready`` in run r13), and the model check printed output hold without judging it
+     - an early model at each corner, written in the same session from the shortest paths, read as the min library beside the late model; the model check judges every port's setup and hold, outputs included, within 2 ps (integration notes section 11)
+     - ``make views-check`` and ``make views-check-bad`` (the early model with one output arc 30 ps late fails on that port's hold), run by hand on run r28's placed database with estimated parasitics (largest hold difference 0.44 ps); run r28's ``make signoff``
+   * - B-1
+     - serious
+     - found by a probe of the one-bank rate, not by a review: one-beat segments of one bank that return in turn to six flows, with 3% of picks at random, are accepted at 43.0 to 45.8% of offered cycles against the 50% of the statement of work, since a drain picked a cycle ahead for a flow whose fetch is in R0 is dropped when that fetch enters R1, and the cycle drains nothing
+     - none yet; the specification, section 4.4, states the shortfall as an open miss
+     - ``make one-bank-return`` (bench mode ``one_bank_return`` at seeds 1 to 3: 45.78, 44.20 and 43.00%, fails; with no random picks 50.10%, passes); the sign-off bench's ``one_bank`` run (distinct flows) keeps 50.88%

@@ -282,8 +282,9 @@ rate over the cycles in which a beat is offered: on that traffic, stalled
 cycles outnumber accepting ones by at most one over any run of offered
 cycles. When beats return to a flow whose write-back still waits in the
 buffer, two stalled cycles can follow each other and the rate can fall
-below one beat in two cycles, because a drain that the bank picked a
-cycle ahead for that flow is dropped when the flow's fetch enters R1.
+below one beat in two cycles, which is an open miss: a drain that the
+bank picked a cycle ahead for that flow is dropped when the flow's fetch
+enters R1.
 
 4.5 Throughput on full beats
 ----------------------------

@@ -1242,7 +1242,9 @@ module hfe_tb;
   // Test: every fetch and write-back in bank 0
   // ----------------------------------------------------------------
 
-  task automatic test_one_bank();
+  // With returning set, the measured phase takes a few flows in turn, so
+  // a beat can find its flow's last write-back still in the buffer.
+  task automatic test_one_bank(bit returning);
     bit taken[int];
     int fl[$];
     int order[$];
@@ -1261,24 +1263,51 @@ module hfe_tb;
     init_all(fl);
     wait_quiet();
 
-    // distinct flows in one-beat segments
+    // one-beat segments
     require_clean = 1;
     meas_on = 1;
-    for (int round = 0; round < 50; round++) begin
-      order = fl;
-      order.shuffle();
-      while (order.size() > 0) begin
-        int f;
-        f = order.pop_front();
-        if (f inside {recent}) begin
-          order.push_back(f);
-          continue;
-        end
-        push_seg(f, 1, 0);
-        recent.push_back(f);
-        if (recent.size() > 8)
-          void'(recent.pop_front());
+    if (returning) begin
+      int flows;
+      int random_pct;
+      int segments;
+      flows = 6;
+      random_pct = 3;
+      segments = 3000;
+      void'($value$plusargs("flows=%d", flows));
+      void'($value$plusargs("random_pct=%d", random_pct));
+      void'($value$plusargs("segments=%d", segments));
+      if (flows < 1 || flows > fl.size()) begin
+        fail($sformatf("flows=%0d is outside 1 to %0d", flows, fl.size()));
+        return;
+      end
+
+      // flows in turn, a few picked at random
+      for (int i = 0; i < segments; i++) begin
+        int k;
+        k = i % flows;
+        if (random_pct > 0 && rng.chance(random_pct))
+          k = rng.below(flows);
+        push_seg(fl[k], 1, 0);
         wait_q(64);
+      end
+    end else begin
+      // distinct flows, none of the last eight again
+      for (int round = 0; round < 50; round++) begin
+        order = fl;
+        order.shuffle();
+        while (order.size() > 0) begin
+          int f;
+          f = order.pop_front();
+          if (f inside {recent}) begin
+            order.push_back(f);
+            continue;
+          end
+          push_seg(f, 1, 0);
+          recent.push_back(f);
+          if (recent.size() > 8)
+            void'(recent.pop_front());
+          wait_q(64);
+        end
       end
     end
     wait_sent();
@@ -2864,7 +2893,7 @@ module hfe_tb;
     void'($value$plusargs("dbg_from=%d", dbg_from));
     void'($value$plusargs("dbg_to=%d", dbg_to));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    known = '{"workload", "one_bank", "gaps", "passes", "backpressure", "ctxinit", "ring", "handshake", "resets", "random", "full_beats"};
+    known = '{"workload", "one_bank", "one_bank_return", "gaps", "passes", "backpressure", "ctxinit", "ring", "handshake", "resets", "random", "full_beats"};
     found = 0;
     foreach (known[i])
       if (known[i] == test_name)
@@ -2886,8 +2915,8 @@ module hfe_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "one_bank") begin
-      test_one_bank();
+    if (test_name == "one_bank" || test_name == "one_bank_return") begin
+      test_one_bank(test_name == "one_bank_return");
       end_run();
     end
   end

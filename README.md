@@ -217,8 +217,9 @@ cores and the flow the rest.
 | `make eco` | setup repair on the extracted wires of the routed database by threshold-flavour swaps alone, no wire touched (`build/pnr/5_3_eco.odb`, specification section 10.6); `make signoff` runs it between routing and the final stage |
 | `make check-clock-tree` | insertion delay, skew, gate lead and SRAM clock arrivals of the final database at SS, TT and FF against specification section 10.5 (`make check-clock-tree-bad` shows it failing on a faulty copy) |
 | `make views-check` | standalone SDC views and Liberty models timed against the flat block, and the hand-off check of approved cells and reserved M7 tracks on the final database, netlist and abstract (`make views-check-bad` shows each failing on its faulty input) |
-| `make equiv` | register-paired induction proof of the RTL against a reference commit (`EQUIV_GOLD`); `make equiv-bad` shows it failing on a faulty copy |
+| `make equiv` | register-paired induction proof of the RTL against a reference commit (`EQUIV_GOLD`, the header stage's residue mend `8a93431`); `make equiv-bad` shows it failing on a faulty copy |
 | `make lockstep` | sign-off's bench runs with the working tree's RTL and a commit's (`LOCKSTEP_GOLD`, default `HEAD`) side by side, every output port compared in every cycle (`make lockstep-bad` shows it failing on a faulty copy) |
+| `make one-bank-return` | bench mode `one_bank_return`: one-beat segments of one bank returning in turn to a few flows, against the 50% one-bank rate (it fails on the current RTL, an open miss) |
 | `make gate-enables` | lists every clock gate whose enable has the header's re-pass decision in its fan-in, and fails if there is one (it fails on the current RTL) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets (chains traced port to port, south pins clear of the macros and their channels); `make check-floorplan-bad` shows it failing on faulty copies |
 | `make scan-shift-sim` | a pattern flushed through every chain of a netlist (Icarus) |
