@@ -11,6 +11,7 @@ file mkdir $reports
 set ::hfe_corners {slow fast}
 source flow/platform.tcl
 source flow/cell_count.tcl
+source flow/clock_gates.tcl
 hfe_read_libs
 read_db $out_dir/3_4_place.odb
 hfe_design_settings
@@ -805,9 +806,7 @@ global_connect
 set hfe_clock_cells {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-        lappend hfe_clock_cells $inst
-    } elseif {[string match BUF* $master]} {
+    if {[string match BUF* $master]} {
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
             lappend hfe_clock_cells $inst
@@ -822,8 +821,10 @@ foreach inst $hfe_clock_cells {
     lappend hfe_clock_names [$inst getName]
 }
 puts "Clock cells kept out of the setup repair: [llength $hfe_clock_cells]"
+hfe_hold_clock_gates
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 10 -max_passes 10 -skip_last_gasp -verbose
+hfe_release_clock_gates
 # The cells are found again by name rather than through handles kept
 # across the repair: in run r24 the first tree stage with the R3 branch
 # stopped at the next command with an error that its call cannot raise

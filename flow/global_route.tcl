@@ -11,6 +11,7 @@ file mkdir $reports
 set ::hfe_corners {slow fast}
 source flow/platform.tcl
 source flow/cell_count.tcl
+source flow/clock_gates.tcl
 hfe_read_libs
 read_db $out_dir/4_cts.odb
 hfe_design_settings
@@ -64,9 +65,7 @@ set block [ord::get_db_block]
 set hfe_clock_cells {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-        lappend hfe_clock_cells $inst
-    } elseif {[string match BUF* $master]} {
+    if {[string match BUF* $master]} {
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
             lappend hfe_clock_cells $inst
@@ -79,7 +78,9 @@ foreach inst $hfe_clock_cells {
     $inst setDoNotTouch 1
 }
 puts "Clock cells kept out of the setup repair: [llength $hfe_clock_cells]"
+hfe_hold_clock_gates
 repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300 -verbose
+hfe_release_clock_gates
 foreach inst $hfe_clock_cells {
     $inst setDoNotTouch 0
 }

@@ -62,10 +62,10 @@ place: scan-stitch
 	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/place_shapes.txt $(PNR)/reports/place.png
 
 cts: place
-	$(call pnr_stage,4_cts,flow/cts.tcl,flow/cts.tcl flow/platform.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/3_4_place.stamp)
+	$(call pnr_stage,4_cts,flow/cts.tcl,flow/cts.tcl flow/platform.tcl flow/cell_count.tcl flow/clock_gates.tcl constraints/hfe_func.sdc $(PNR)/3_4_place.stamp)
 
 global-route: cts
-	$(call pnr_stage,5_1_grt,flow/global_route.tcl,flow/global_route.tcl flow/platform.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/4_cts.stamp)
+	$(call pnr_stage,5_1_grt,flow/global_route.tcl,flow/global_route.tcl flow/platform.tcl flow/cell_count.tcl flow/clock_gates.tcl constraints/hfe_func.sdc $(PNR)/4_cts.stamp)
 
 # The iteration cap and the router's own thread count are written to a
 # file of the stage's inputs, so a new setting routes again.
