@@ -48,6 +48,7 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r25    sign-off         3          -25.1       -0.26        +1.7      0         0       71,606 / 10,520   ``r25_register_tree_root.rst``
    r26    sign-off         3          -60.0       -0.80        +1.5      0         0       71,236 / --       ``r26_south_pins.rst``
    r27    global route     3          -64.5       -4.21        +2.9      0         --      71,334 / --       ``r27_r3_gate_lead_trials.rst``
+   r28    clock tree       3          -87.7       -2.29        +8.3      --        --      72,153 / --       ``r28_residue_fields_and_early_models.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -180,3 +181,9 @@ r27 is a set of tree-stage trials on r25's placement (the R3 gate copies
 driving their leaf buffers directly, and one pass-state copy); neither
 is in main. Its row gives trial T1's global-route stage (its total is
 the setup repair's figure over the failing endpoints).
+
+r28 is the first layout of the mended header stage (commit ``8a93431``)
+with the early Liberty models (``d80bcd6``), from synthesis, at
+``d1d27fd`` after its first tree stage stopped on ODB-0370. Its row
+gives the tree stage (hold the worst of SS and FF, total after its setup
+repair); its later stages had not run when the row was written.

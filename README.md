@@ -17,17 +17,40 @@ logic in blue, pins in red).
 
 ## Status
 
-The design is **not signed off**. In the latest complete run (r25) one
-sign-off item is open: setup at the slow corner in the functional mode
-(-25.1 ps on 24 endpoints, -0.26 ns in all). Hold is met at every corner
-in both modes, and routing, DRC, LVS, the clocks check and every other
-sign-off check pass. Two of the project's own checks fail on r25: the
-clock tree check (skew, gate lead, and one SRAM clock arrival at SS by
-0.6 ps), and the Liberty model check of the hand-off views, on one port
-(below). Release 1.0 is not declared, since it rests on a SIGNOFF PASS
-run.
+The design is **not signed off**, and no layout of the current RTL has
+reached sign-off yet. Commit `8a93431` mended the header stage: a type
+byte or length field that a class write moves into the residue part of
+the window is now read, and a header pass keeps a next start that lies
+before the beat (specification section 2.4, review item F-1). Two
+directed cases at the start of the bench's `passes` run fail on the RTL
+before it and pass on it. Commit `d80bcd6` added an early Liberty model
+at each corner beside the late one, and the model check now judges
+output hold (integration notes section 11, review item V-2).
 
-Run r25 is the latest complete `make signoff` run. Its tree and
+Run r28 lays the block out again with both, from synthesis
+(`runs/r28_residue_fields_and_early_models.rst`). Its first tree stage
+stopped on an OpenROAD error in the setup repair (ODB-0370, a clock
+gate's enable pin on a dont_touch gate); since `d1d27fd` the gates keep
+their masters by dont_use instead, and the run went on from the
+placement. Figures so far: setup +0.4 ps after placement, -87.7 ps
+after the tree stage (153 failing endpoints after its repair; r26
+-90.4 ps), hold +8.3 ps, 72,153 cells. Its global-route stage was
+running when this README was written; detailed routing, the timing
+ECO, the final database, the views and sign-off are still to come, so
+none of the sign-off figures below is of the current RTL. The model
+check of the new views was run by hand on r28's placed and tree
+databases with estimated parasitics (largest hold difference 0.47 ps
+against 2; each faulty copy failed), not yet on a routed database.
+
+A probe of the one-bank rate found traffic that misses it (review item
+B-1): one-beat segments of one bank that return in turn to six flows,
+with 3% of picks at random, are accepted at 43.0 to 45.8% of offered
+cycles against 50% (`make one-bank-return`, which fails). The
+sign-off bench's one-bank run, on distinct flows, gives 50.88%. The RTL
+is unchanged for it; it stands in `signoff/pending`.
+
+Run r25 is the latest complete `make signoff` run, on the RTL before
+`8a93431`. Its tree and
 global-route stages ran at commit `db87ea8` (the same `flow/cts.tcl` as
 main's head before `7c3b8de`), its build folder seeded with r21's
 databases up to detailed placement (the same scripts and netlist, kept
@@ -99,7 +122,7 @@ database by threshold-flavour swaps alone, so that no wire changes; the
 trials that shaped it are in `runs/r20_eco_trials.rst` and
 `runs/r22_eco_wire_trials.rst`.
 
-Since r21, main's RTL has changed only in its assertions, which now
+From r21 to r25, main's RTL changed only in its assertions, which now
 also rest while the reset pin is low (review item P-1). The bench has
 changed in its drain tracking (P-2) and now checks the ring data byte
 outside a frame, which the interface specification gives in its
@@ -118,6 +141,9 @@ from R4, early flow compares), and `da8a11b` by trial H's placed paths.
 r17 carries all three, with 46.32% starting utilization in the same
 outline.
 
+The table gives run r25's sign-off figures, on the RTL before `8a93431`,
+unless a row says otherwise.
+
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
 | Core clock | 0.909 ns | setup -25.1 ps at SS (24 failing endpoints, -0.26 ns in all); +143.8 ps at TT, +214.3 ps at FF | r25 sign-off | open |
@@ -126,11 +152,11 @@ outline.
 | Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 31.0 ps at most; port registers within 40.4 ps of the mean at SS (limit 45.45) | r25 sign-off clocks | met |
 | Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 414.9, 309.8, 250.6 ps (met); skew 103.2, 71.7, 55.7 ps and gate lead 110.8, 82.5, 66.6 ps at SS, TT, FF; SRAM arrivals within tolerance but the fourth residue macro at SS (+25.6 ps against 25) | r25 final database, `make check-clock-tree` | open |
 | Beat rate, four banks | 100% | 100 | r25 sign-off bench | met |
-| Beat rate, one bank | at least 50% | 50.88 | r25 sign-off goals | met |
+| Beat rate, one bank | at least 50% | 50.88 on one-beat segments of distinct flows; 43.00 to 45.78 on segments returning in turn to six flows with 3% random picks (seeds 1 to 3) | r25 sign-off goals; `make one-bank-return` at `d3403e6` | open |
 | Latency without contention | at most 8 cycles | 8 | r25 sign-off bench | met |
 | Beat rate, full beats (specification section 4.5 mix) | measured, no target | 91.74% of offered cycles, 4.15% of beats with extra passes, 508.7 Gb/s at 0.909 ns | bench run `test=full_beats,seed=12` of `8663d60`; the same figures in r21, r24 and r25 | measured |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | r25 sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r25 sign-off mutants | met |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make test` at `d1d27fd` (r25: the same) | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `make test` at `d1d27fd` (r25: the same) | met |
 | Cells (planned 47,000, ceiling 94,000) | at most 141,000 synthesized | 58,536 synthesized, 71,606 in the final database | r25 | met |
 | Starting utilization | 46% | 46.32% | r25 floorplan check | met |
 | Outline height to width | 1:1 to 1.25:1 | 1.10 | r25 floorplan check | met |
@@ -144,11 +170,12 @@ outline.
 | Routing, DRC, LVS | clean | no router or deck marker in the rules judged; LVS clean | r25 sign-off | met |
 | Electrical | Liberty and SDC limits, a buffer at every port | every limit met, every port buffered | r25 sign-off | met |
 | RTL against layout | equal | 7 of 7 items | r25 sign-off rtl | met |
-| Views | standalone SDC and Liberty models within tolerance of the flat block | SDC views within tolerance at every mode and corner; Liberty models within tolerance at every port but `scan_out[1]` (2.26, 2.04, 2.39 ps at SS, TT, FF against 2; port buffer 46 um from its pin, fixed in the floorplan since `7c3b8de`: run r26's models are within 0.94 ps); hand-off check passed; each faulty copy failed | r25 and r26 `make views-check` | open |
+| Views | standalone SDC and Liberty models within tolerance of the flat block, setup and hold | SDC views within tolerance at every mode and corner; r25's Liberty models: setup within tolerance at every port but `scan_out[1]` (2.26, 2.04, 2.39 ps at SS, TT, FF against 2; port buffer 46 um from its pin, fixed in the floorplan since `7c3b8de`: run r26's models are within 0.94 ps), output hold not judged and optimistic, since they had no early arcs; since `d80bcd6` an early model at each corner, and output hold judged: within 0.47 ps on r28's placed and tree databases with estimated parasitics, not yet on a routed one; hand-off check passed; each faulty copy failed | r25 and r26 `make views-check`; r28 trials (record section 4) | open |
 | Sign-off | SIGNOFF PASS | 26 checks pass; open: slack | r25 | open |
 
 The open items are listed with their figures in `signoff/pending`:
-`hfe:slack` and the project's own `clock-tree` and `views`. The sign-off command
+`hfe:slack` and the project's own `clock-tree`, `views` and
+`one-bank-return`. The sign-off command
 measures clock-pin slew itself; the mode SDCs set no slew limit on
 clock paths, so the project has no clock slew script of its own. The
 setup target has now been missed by more than three different attempts
