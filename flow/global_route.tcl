@@ -49,11 +49,16 @@ global_route -congestion_iterations 100 \
 # 320 ps limit, so the repair keeps a fifth of the slew limit back.
 # Setup is repaired on the routed estimates, on the worst tenth of the
 # failing endpoints as after the tree, and hold after it. The setup
-# repair keeps its cap of 300 iterations here: without it (trial T of
-# run r18) the main phase was still running at iteration 550, where
-# run r17's capped repair ended at 362. The cap's exit stopped OpenROAD
-# with an internal error once at the tree stage (trial H of run r16),
-# never at this stage (runs r15 and r17). The clock tree's cells are left
+# repair keeps a cap here: without it (trial T of run r18) the main
+# phase was still running at iteration 550, where run r17's capped
+# repair ended at 362. The cap's exit ends the move journal a second
+# time when the capped iteration is an improving last pass of its
+# endpoint (10 here), which stops OpenROAD with signal 6 in
+# dbDatabase::commitEco. Trial H of run r16 met it at the tree stage and
+# run r28 at iteration 300 of this stage. The cap is 301: the repair is
+# deterministic at a fixed thread count, and on r28's database
+# iteration 301 is the first pass of the next endpoint, whose journal is
+# open. The clock tree's cells are left
 # alone, as after the tree.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
@@ -79,7 +84,7 @@ foreach inst $hfe_clock_cells {
 }
 puts "Clock cells kept out of the setup repair: [llength $hfe_clock_cells]"
 hfe_hold_clock_gates
-repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 300 -verbose
+repair_timing -setup -repair_tns 10 -max_passes 10 -max_iterations 301 -verbose
 hfe_release_clock_gates
 foreach inst $hfe_clock_cells {
     $inst setDoNotTouch 0
