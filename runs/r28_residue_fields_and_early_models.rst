@@ -35,6 +35,8 @@ Run r28 lays the block out again with both.
                 check judges output hold; a second faulty copy
    ``d1d27fd``  the tree and global-route stages hold the clock gates'
                 masters by dont_use during the setup repair (section 3)
+   ``6d64496``  the global-route stage's setup repair cap moves from 300 to
+                301 iterations (section 4)
    ===========  ================================================================
 
 The directed cases fail on the RTL before ``8a93431`` and pass on it::
@@ -118,7 +120,30 @@ registers', where r25's moved by 1 ps. The stage also added 5,955 hold
 buffers (r26: 4,614). Both were left as the flow made them, since this
 run repeats the flow on the mended RTL.
 
-4. Early models tried before routing
+4. Global-route stage
+=====================
+
+The first global-route stage stopped after 75 minutes, at the setup
+repair's cap of 300 iterations (worst slack -83.1 ps there)::
+
+      300* |      12 |     205 |       43 |      1 |    47 |    +0.0% |  -83.085 |   -49957.4 |   -13251.3 |    535 | u_merge.u_cg_ctx.u_icg_1/ENA
+    ...stl_stack.h:232: std::stack<...odb::dbJournal*...>::top(): Assertion failed
+    Signal 6 received
+     6# odb::dbDatabase::commitEco(odb::dbBlock*)
+     7# rsz::Resizer::journalEnd()
+     8# rsz::RepairSetup::repairSetup_Legacy(...)
+
+In the resizer's legacy loop an improving pass that is its endpoint's
+last (the tenth here) ends the move journal without opening another,
+and the cap check after it ends the journal again. Every other way of
+closing the journal leaves the loop before that check, so iteration 300
+was such a pass. The repair is deterministic at a fixed thread count,
+so on the same tree database iteration 301 is the first pass of the
+next endpoint, whose journal is open. Commit ``6d64496`` sets the cap
+to 301, and the run was started again at that commit with the tree
+stage kept. A later database can meet the same error at another cap.
+
+5. Early models tried before routing
 ====================================
 
 The model check was run by hand on two of r28's databases before the

@@ -34,8 +34,12 @@ gate's enable pin on a dont_touch gate); since `d1d27fd` the gates keep
 their masters by dont_use instead, and the run went on from the
 placement. Figures so far: setup +0.4 ps after placement, -87.7 ps
 after the tree stage (153 failing endpoints after its repair; r26
--90.4 ps), hold +8.3 ps, 72,153 cells. Its global-route stage was
-running when this README was written; detailed routing, the timing
+-90.4 ps), hold +8.3 ps, 72,153 cells. Its first global-route stage
+stopped on an internal error of OpenROAD's setup repair at its
+iteration cap (signal 6 in the move journal); since `6d64496` the cap
+is 301 iterations, past the iteration that met it, and the stage was
+started again from the tree database. It was running when this README
+was written; detailed routing, the timing
 ECO, the final database, the views and sign-off are still to come, so
 none of the sign-off figures below is of the current RTL. The model
 check of the new views was run by hand on r28's placed and tree
@@ -170,7 +174,7 @@ unless a row says otherwise.
 | Routing, DRC, LVS | clean | no router or deck marker in the rules judged; LVS clean | r25 sign-off | met |
 | Electrical | Liberty and SDC limits, a buffer at every port | every limit met, every port buffered | r25 sign-off | met |
 | RTL against layout | equal | 7 of 7 items | r25 sign-off rtl | met |
-| Views | standalone SDC and Liberty models within tolerance of the flat block, setup and hold | SDC views within tolerance at every mode and corner; r25's Liberty models: setup within tolerance at every port but `scan_out[1]` (2.26, 2.04, 2.39 ps at SS, TT, FF against 2; port buffer 46 um from its pin, fixed in the floorplan since `7c3b8de`: run r26's models are within 0.94 ps), output hold not judged and optimistic, since they had no early arcs; since `d80bcd6` an early model at each corner, and output hold judged: within 0.47 ps on r28's placed and tree databases with estimated parasitics, not yet on a routed one; hand-off check passed; each faulty copy failed | r25 and r26 `make views-check`; r28 trials (record section 4) | open |
+| Views | standalone SDC and Liberty models within tolerance of the flat block, setup and hold | SDC views within tolerance at every mode and corner; r25's Liberty models: setup within tolerance at every port but `scan_out[1]` (2.26, 2.04, 2.39 ps at SS, TT, FF against 2; port buffer 46 um from its pin, fixed in the floorplan since `7c3b8de`: run r26's models are within 0.94 ps), output hold not judged and optimistic, since they had no early arcs; since `d80bcd6` an early model at each corner, and output hold judged: within 0.47 ps on r28's placed and tree databases with estimated parasitics, not yet on a routed one; hand-off check passed; each faulty copy failed | r25 and r26 `make views-check`; r28 trials (record section 5) | open |
 | Sign-off | SIGNOFF PASS | 26 checks pass; open: slack | r25 | open |
 
 The open items are listed with their figures in `signoff/pending`:
