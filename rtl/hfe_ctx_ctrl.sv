@@ -288,8 +288,16 @@ module hfe_ctx_ctrl
   // Each bank picks its next entry one cycle ahead, so that the macro write
   // data and address come from registers. The pick is dropped in a cycle in
   // which the bank is read or a fetch of the entry's flow is in R1 or R2,
-  // so that the R2 mux of that fetch still finds the entry.
+  // so that the R2 mux of that fetch still finds the entry. The pick
+  // therefore leaves out the entries whose flow has a fetch in R1 or R2 as
+  // they will be in the write's cycle: R0's and R1's fetches when the front
+  // advances, R1's and R2's when it holds. A fetch stage move then never
+  // drops a pick, and in a full-buffer hold, in which no bank is read, the
+  // picked entry always drains.
   logic [3:0]   drain_ok;
+  logic [3:0]   r0_next_hit;
+  logic [3:0]   r1_next_hit;
+  logic [3:0]   r2_next_hit;
   logic [3:0]   bank_wr;
   logic [3:0]   pick_q     [4];
   logic [7:0]   wr_addr    [4];
@@ -298,10 +306,13 @@ module hfe_ctx_ctrl
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      drain_ok[i] = buf_valid[i]
-                  & ~drain[i]
-                  & ~(r1_valid & r1_fetch & (r1_flow == buf_flow[i]))
-                  & ~(r2_slot  & r2_fetch & (r2_flow == buf_flow[i]));
+      r0_next_hit[i] = r0_valid & ~r0_cmd & r0_fetch & (r0_flow == buf_flow[i]);
+      r1_next_hit[i] = r1_valid & r1_fetch & (r1_flow == buf_flow[i]);
+      r2_next_hit[i] = r2_slot  & r2_fetch & (r2_flow == buf_flow[i]);
+      drain_ok[i]    = buf_valid[i]
+                     & ~drain[i]
+                     & ~r1_next_hit[i]
+                     & ~(advance_front ? r0_next_hit[i] : r2_next_hit[i]);
     end
   end
 
@@ -427,6 +438,11 @@ module hfe_ctx_ctrl
   hit_formed_ahead: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
     1'b1 |=> r2_hit == (buf_valid & {buf_flow[3] == r2_flow, buf_flow[2] == r2_flow,
                             buf_flow[1] == r2_flow, buf_flow[0] == r2_flow}));
+
+  // A full-buffer hold reads no bank, and the entry picked for it has no
+  // fetch in R1 or R2, so it drains and the hold ends after one cycle.
+  hold_lasts_one_cycle: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
+    wb_block |=> !wb_block);
 
   hold_formed_ahead: assert property (@(posedge clk) disable iff (!rst_n || !hfe.rst_n)
     1'b1 |=> wb_block == (r5_valid && r5_wb && (&buf_valid) && !(|wb_hit)));

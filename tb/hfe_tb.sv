@@ -227,6 +227,9 @@ module hfe_tb;
   bit       meas_on = 0;
   longint   meas_offered = 0;
   longint   meas_accepted = 0;
+  bit       refusal_on = 0;
+  int       refusal_run = 0;
+  int       refusal_longest = 0;
   bit       require_clean = 0;
   longint   burst_first_acc = -1;
   longint   burst_passes = 0;
@@ -280,6 +283,17 @@ module hfe_tb;
                $countones(s_axis_tkeep), m_rec_valid, m_rec_ready, m_rec_flow[9:0], m_rec_field[3:0]);
     if (s_axis_tvalid && meas_on)
       meas_offered = meas_offered + 1;
+
+    // longest run of refused offered cycles
+    if (s_axis_tvalid && meas_on && refusal_on) begin
+      if (s_axis_tready)
+        refusal_run = 0;
+      else
+        refusal_run = refusal_run + 1;
+      if (refusal_run > refusal_longest)
+        refusal_longest = refusal_run;
+    end
+
     if (hs_in && model != null) begin
       int p;
       if (!cur_valid)
@@ -1242,19 +1256,56 @@ module hfe_tb;
   // Test: every fetch and write-back in bank 0
   // ----------------------------------------------------------------
 
-  // With returning set, the measured phase takes a few flows in turn, so
-  // a beat can find its flow's last write-back still in the buffer.
+  function automatic void open_phase();
+    meas_offered = 0;
+    meas_accepted = 0;
+    refusal_run = 0;
+    meas_on = 1;
+  endfunction
+
+  function automatic real phase_rate(string name);
+    real pct;
+    meas_on = 0;
+    if (meas_offered == 0) begin
+      fail($sformatf("no beat offered in the %s phase", name));
+      return 0.0;
+    end
+    pct = 100.0 * meas_accepted / meas_offered;
+    $display("one-bank %s: %0d beats accepted over %0d offered cycles, %0.2f%%",
+             name, meas_accepted, meas_offered, pct);
+    return pct;
+  endfunction
+
+  // The returning phase takes a few flows in turn, so a beat can find its
+  // flow's last write-back still in the buffer. With returning set, only
+  // that phase is measured.
   task automatic test_one_bank(bit returning);
     bit taken[int];
     int fl[$];
     int order[$];
     int recent[$];
     int tl[$];
+    int flows;
+    int random_pct;
+    int segments;
+    real distinct_pct;
+    real returning_pct;
+    real least_pct;
     for (int i = 0; i < 64; i++) begin
       int f;
       f = pick_new_flow(0, taken);
       add_flow(f, (i % 3 == 2) ? 1 : 0, 0, MODE_CLEAN);
       fl.push_back(f);
+    end
+    flows = 6;
+    random_pct = 3;
+    segments = 3000;
+    void'($value$plusargs("flows=%d", flows));
+    void'($value$plusargs("random_pct=%d", random_pct));
+    void'($value$plusargs("segments=%d", segments));
+    if (flows < 1 || flows > fl.size()) begin
+      fail($sformatf("flows=%0d is outside 1 to %0d", flows, fl.size()));
+      return;
     end
     power_up();
     std_template_list(tl);
@@ -1265,33 +1316,11 @@ module hfe_tb;
 
     // one-beat segments
     require_clean = 1;
-    meas_on = 1;
-    if (returning) begin
-      int flows;
-      int random_pct;
-      int segments;
-      flows = 6;
-      random_pct = 3;
-      segments = 3000;
-      void'($value$plusargs("flows=%d", flows));
-      void'($value$plusargs("random_pct=%d", random_pct));
-      void'($value$plusargs("segments=%d", segments));
-      if (flows < 1 || flows > fl.size()) begin
-        fail($sformatf("flows=%0d is outside 1 to %0d", flows, fl.size()));
-        return;
-      end
-
-      // flows in turn, a few picked at random
-      for (int i = 0; i < segments; i++) begin
-        int k;
-        k = i % flows;
-        if (random_pct > 0 && rng.chance(random_pct))
-          k = rng.below(flows);
-        push_seg(fl[k], 1, 0);
-        wait_q(64);
-      end
-    end else begin
+    refusal_on = 1;
+    refusal_longest = 0;
+    if (!returning) begin
       // distinct flows, none of the last eight again
+      open_phase();
       for (int round = 0; round < 50; round++) begin
         order = fl;
         order.shuffle();
@@ -1309,9 +1338,25 @@ module hfe_tb;
           wait_q(64);
         end
       end
+      wait_sent();
+      distinct_pct = phase_rate("distinct flows");
+      wait_quiet();
+    end
+
+    // flows in turn, a few picked at random
+    open_phase();
+    for (int i = 0; i < segments; i++) begin
+      int k;
+      k = i % flows;
+      if (random_pct > 0 && rng.chance(random_pct))
+        k = rng.below(flows);
+      push_seg(fl[k], 1, 0);
+      wait_q(64);
     end
     wait_sent();
-    meas_on = 0;
+    returning_pct = phase_rate("returning flows");
+    refusal_on = 0;
+    $display("longest run of refused offered cycles: %0d", refusal_longest);
     require_clean = 0;
     wait_quiet();
 
@@ -1329,7 +1374,18 @@ module hfe_tb;
     finish_test();
     if (model.failed)
       return;
-    print_rate(50.0);
+
+    // figure and limits
+    least_pct = returning_pct;
+    if (!returning && distinct_pct < least_pct)
+      least_pct = distinct_pct;
+    $display("FIGURE beat_rate_pct %0.2f", least_pct);
+    if (!returning && distinct_pct < 50.0)
+      fail($sformatf("one-bank rate %0.2f%% over distinct flows, where 50%% is the least", distinct_pct));
+    if (returning_pct < 50.0)
+      fail($sformatf("one-bank rate %0.2f%% over returning flows, where 50%% is the least", returning_pct));
+    if (refusal_longest > 1)
+      fail($sformatf("%0d offered cycles in a row refused, where one is the most", refusal_longest));
   endtask
 
   // ----------------------------------------------------------------
