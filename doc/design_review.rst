@@ -226,6 +226,6 @@ covering trials are those of run r14 unless the column says otherwise.
      - ``make views-check`` and ``make views-check-bad`` (the early model with one output arc 30 ps late fails on that port's hold), run by hand on run r28's placed database with estimated parasitics (largest hold difference 0.44 ps); run r28's ``make signoff``
    * - B-1
      - serious
-     - found by a probe of the one-bank rate, not by a review: one-beat segments of one bank that return in turn to six flows, with 3% of picks at random, are accepted at 43.0 to 45.8% of offered cycles against the 50% of the statement of work, since a drain picked a cycle ahead for a flow whose fetch is in R0 is dropped when that fetch enters R1, and the cycle drains nothing
-     - none yet; the specification, section 4.4, states the shortfall as an open miss
-     - ``make one-bank-return`` (bench mode ``one_bank_return`` at seeds 1 to 3: 45.78, 44.20 and 43.00%, fails; with no random picks 50.10%, passes); the sign-off bench's ``one_bank`` run (distinct flows) keeps 50.88%
+     - found by a probe of the one-bank rate, not by a review: one-beat segments of one bank that return in turn to six flows, with 3% of picks at random, were accepted at 43.0 to 45.8% of offered cycles against the 50% of the statement of work, since a drain picked a cycle ahead for a flow whose fetch was in R0 was dropped when that fetch entered R1, and the cycle drained nothing
+     - the pick leaves out the entries whose flow will have a fetch in R1 or R2 in the write's cycle, from R0 and R1 when the front advances and from R1 and R2 when it holds, with the advance selecting between the two picks at the registers (specification section 5.3); the assertion ``hold_lasts_one_cycle`` checks that a full-buffer hold ends after one cycle
+     - the sign-off bench's ``one_bank`` run, whose ``beat_rate_pct`` is the lower of its distinct-flow and returning-flow phases and which fails on more than one refused offered cycle in a row (fails on the RTL before the change: 44.07%, two refused cycles in a row); ``make one-bank-return`` at seeds 1 to 4; run r29

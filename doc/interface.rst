@@ -173,7 +173,7 @@ order between records of different flows follows the order of their beats.
    two drains on one bank                        the entry with the lower index first
    drain and a same-flow fetch in R1 or R2       the drain waits until the fetch leaves R2
    write-back while the flow has an entry        the entry is replaced
-   write-back with the buffer full               R0 to R6 hold until an entry drains
+   write-back with the buffer full               R0 to R6 hold one cycle, and an entry drains
    beat and template, class or type map command  stream order, since the bubble is its own slot
                                                  (beats accepted before the bubble use the old
                                                  contents, later ones the new)

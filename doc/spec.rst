@@ -276,15 +276,13 @@ cycle of input.
 
 The block accepts one beat per cycle when there is no contention, no
 back-pressure and the fetches and write-backs do not collide on a bank.
-When every fetch and write-back falls in one bank it accepts at least one
-beat every two cycles on one-beat segments of distinct flows. This is a
-rate over the cycles in which a beat is offered: on that traffic, stalled
-cycles outnumber accepting ones by at most one over any run of offered
-cycles. When beats return to a flow whose write-back still waits in the
-buffer, two stalled cycles can follow each other and the rate can fall
-below one beat in two cycles, which is an open miss: a drain that the
-bank picked a cycle ahead for that flow is dropped when the flow's fetch
-enters R1.
+When every fetch and write-back falls in one bank, it accepts at least one
+beat every two cycles, whatever the order of the flows, including flows
+that return while their last write-back still waits in the buffer. This
+is a rate over the cycles in which a beat is offered. Without contention
+and back-pressure, a full-buffer hold lasts exactly one cycle (section
+5.3), so no two offered cycles in a row are refused, and any run of n
+offered cycles accepts at least n/2 beats, rounded down.
 
 4.5 Throughput on full beats
 ----------------------------
@@ -465,8 +463,17 @@ and is then freed. Up to one entry drains into each bank in a cycle. An
 entry does not drain while a fetch of the same flow is in R1 or R2, so
 the R2 mux of that fetch always sees the entry.
 
+Each bank picks its entry one cycle ahead, so that the macro's write
+address and data come from registers. The pick leaves out every entry
+whose flow will have a fetch in R1 or R2 in the cycle of the write,
+taking the fetches of R0 and R1 when the stages advance and those of R1
+and R2 when they hold. A stage move therefore never cancels a pick.
+
 When a write-back finds all four entries used by other flows, stages R0 to
-R6 hold and no fetch is issued until an entry drains.
+R6 hold and no fetch is issued until an entry drains. No bank is read in
+that cycle. At least three entries were valid when its pick was made, and
+at most two of them can have a fetch in R1 or R2, so an entry always
+drains and the hold lasts one cycle.
 
 Before its first use the context of a flow comes only from a context
 initialization. Reads of a bank that has a fetch waiting in R0 keep the

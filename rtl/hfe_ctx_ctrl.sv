@@ -286,18 +286,27 @@ module hfe_ctx_ctrl
   // Drains
   // ---------------------------------------------------------------------------
   // Each bank picks its next entry one cycle ahead, so that the macro write
-  // data and address come from registers. The pick is dropped in a cycle in
-  // which the bank is read or a fetch of the entry's flow is in R1 or R2,
-  // so that the R2 mux of that fetch still finds the entry. The pick
-  // therefore leaves out the entries whose flow has a fetch in R1 or R2 as
-  // they will be in the write's cycle: R0's and R1's fetches when the front
-  // advances, R1's and R2's when it holds. A fetch stage move then never
-  // drops a pick, and in a full-buffer hold, in which no bank is read, the
-  // picked entry always drains.
-  logic [3:0]   drain_ok;
+  // data and address come from registers, and the pick is dropped in a
+  // cycle in which the bank is read. An entry must not drain while a fetch
+  // of its flow is in R1 or R2, so that the R2 mux of that fetch still
+  // finds it. The pick therefore leaves out the entries whose flow will
+  // have a fetch in R1 or R2 in the write's cycle: R0's and R1's fetches
+  // when the front advances, R1's and R2's when it holds. The write needs
+  // no check of its own, and in a full-buffer hold, in which no bank is
+  // read, the picked entry always drains. The front's advance is a late
+  // signal, so both picks are formed and it selects between them at the
+  // registers.
+  logic [3:0]   ok_advance;
+  logic [3:0]   ok_hold;
   logic [3:0]   r0_next_hit;
   logic [3:0]   r1_next_hit;
   logic [3:0]   r2_next_hit;
+  logic [3:0]   pick_advance [4];
+  logic [3:0]   pick_hold    [4];
+  logic [7:0]   addr_advance [4];
+  logic [7:0]   addr_hold    [4];
+  logic [3:0]   any_advance;
+  logic [3:0]   any_hold;
   logic [3:0]   bank_wr;
   logic [3:0]   pick_q     [4];
   logic [7:0]   wr_addr    [4];
@@ -309,10 +318,32 @@ module hfe_ctx_ctrl
       r0_next_hit[i] = r0_valid & ~r0_cmd & r0_fetch & (r0_flow == buf_flow[i]);
       r1_next_hit[i] = r1_valid & r1_fetch & (r1_flow == buf_flow[i]);
       r2_next_hit[i] = r2_slot  & r2_fetch & (r2_flow == buf_flow[i]);
-      drain_ok[i]    = buf_valid[i]
-                     & ~drain[i]
-                     & ~r1_next_hit[i]
-                     & ~(advance_front ? r0_next_hit[i] : r2_next_hit[i]);
+      ok_advance[i]  = buf_valid[i] & ~drain[i] & ~r1_next_hit[i] & ~r0_next_hit[i];
+      ok_hold[i]     = buf_valid[i] & ~drain[i] & ~r1_next_hit[i] & ~r2_next_hit[i];
+    end
+  end
+
+  // lowest eligible entry of each bank
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pick_advance[b] = '0;
+      pick_hold[b]    = '0;
+      addr_advance[b] = '0;
+      addr_hold[b]    = '0;
+      any_advance[b]  = 1'b0;
+      any_hold[b]     = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (ok_advance[i] && (buf_flow[i][1:0] == b[1:0]) && !any_advance[b]) begin
+          any_advance[b]     = 1'b1;
+          pick_advance[b][i] = 1'b1;
+          addr_advance[b]    = buf_flow[i][9:2];
+        end
+        if (ok_hold[i] && (buf_flow[i][1:0] == b[1:0]) && !any_hold[b]) begin
+          any_hold[b]     = 1'b1;
+          pick_hold[b][i] = 1'b1;
+          addr_hold[b]    = buf_flow[i][9:2];
+        end
+      end
     end
   end
 
@@ -321,37 +352,22 @@ module hfe_ctx_ctrl
       for (int b = 0; b < 4; b++)
         pick_q[b] <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        logic found;
-        found     = 1'b0;
-        pick_q[b] <= '0;
-        for (int i = 0; i < 4; i++) begin
-          if (drain_ok[i] && (buf_flow[i][1:0] == b[1:0]) && !found) begin
-            found        = 1'b1;
-            pick_q[b][i] <= 1'b1;
-          end
-        end
-      end
+      for (int b = 0; b < 4; b++)
+        pick_q[b] <= advance_front ? pick_advance[b] : pick_hold[b];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      for (int i = 3; i >= 0; i--) begin
-        if (drain_ok[i] && (buf_flow[i][1:0] == b[1:0]))
-          wr_addr[b] <= buf_flow[i][9:2];
-      end
+      if (advance_front ? any_advance[b] : any_hold[b])
+        wr_addr[b] <= advance_front ? addr_advance[b] : addr_hold[b];
     end
   end
 
   always_comb begin
     drain = '0;
     for (int b = 0; b < 4; b++) begin
-      logic [FLOW_W-1:0] flow;
-      flow          = {wr_addr[b], b[1:0]};
-      bank_wr[b]    = (|pick_q[b])
-                    & ~(r1_valid & r1_fetch & (r1_flow == flow))
-                    & ~(r2_slot  & r2_fetch & (r2_flow == flow));
+      bank_wr[b]    = |pick_q[b];
       wr_residue[b] = '0;
       wr_state[b]   = '0;
       for (int i = 0; i < 4; i++) begin
