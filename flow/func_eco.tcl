@@ -358,14 +358,13 @@ hfe_count_cells func_eco $reports/func_eco_cells.txt
 
 estimate_parasitics -global_routing
 eco_report final
-set new_pins {}
+set ::new_pins {}
 foreach target $targets {
-    lappend new_pins [string map {\\ {}} [lindex $target 0]]/[lindex $target 1]
+    lappend ::new_pins {*}[get_pins [string map {\\ {}} [lindex $target 0]]/[lindex $target 1]]
 }
-set new_pins [get_pins $new_pins]
 tee -quiet -file $reports/func_eco_paths.txt \
-    {report_checks -path_delay max -to $new_pins -group_path_count 10 -format end -digits 1}
+    {report_checks -path_delay max -to $::new_pins -group_path_count 10 -format end -digits 1}
 tee -quiet -append -file $reports/func_eco_paths.txt \
-    {report_checks -path_delay min -to $new_pins -group_path_count 10 -format end -digits 1}
+    {report_checks -path_delay min -to $::new_pins -group_path_count 10 -format end -digits 1}
 tee -quiet -append -file $reports/func_eco_paths.txt \
-    {report_checks -path_delay max -to $new_pins -digits 1}
+    {report_checks -path_delay max -to $::new_pins -digits 1}
