@@ -144,7 +144,7 @@ gate-enables:
 	patch -s -d $(BUILD)/gate-enables-bad -p1 < tests/cases/gate_enable_late.patch
 	EQUIV_ROOT=$(BUILD)/gate-enables-bad yosys -q -c tests/equiv/gate_enables.tcl 2>&1 | grep 'enable cone: hfe/u_header.u_cg_class$$'
 
-# One-bank bench runs over a few flows in turn, which miss the rate at present
+# One-bank bench runs over a few flows in turn, at several seeds
 ONE_BANK_SEEDS ?= 1 2 3
 ONE_BANK_ARGS  ?=
 

@@ -437,7 +437,10 @@ below are beats accepted over the cycles in which a beat was offered.
    Traffic                                 Rate      Run
    ======================================  ========  ===================================
    Sustained workload, four banks          100%      r13 sign-off bench
-   Every fetch and write-back in one bank  50.88%    r13 sign-off bench
+   One bank, one-beat segments of          50.88%    sign-off bench of commit ``0476fb6``
+   distinct flows
+   One bank, six flows in turn, 3% at      51.71%    sign-off bench of commit ``0476fb6``
+   random
    Full 64-byte beats, NVMe/TCP and        91.74%    bench run ``test=full_beats,seed=12``
    RoCEv2                                            of commit ``8663d60``
    ======================================  ========  ===================================

@@ -18,40 +18,36 @@ logic in blue, pins in red).
 ## Status
 
 The design is **not signed off**, and no layout of the current RTL has
-reached sign-off yet. Commit `8a93431` mended the header stage: a type
-byte or length field that a class write moves into the residue part of
-the window is now read, and a header pass keeps a next start that lies
-before the beat (specification section 2.4, review item F-1). Two
-directed cases at the start of the bench's `passes` run fail on the RTL
-before it and pass on it. Commit `d80bcd6` added an early Liberty model
+reached sign-off yet. Two repairs have gone into the RTL since run r25.
+Commit `8a93431` mended the header stage: a type byte or length field
+that a class write moves into the residue part of the window is now
+read, and a header pass keeps a next start that lies before the beat
+(specification section 2.4, review item F-1). Commits `75cc201` and
+`0476fb6` mended the drain pick: with every fetch and write-back in one
+bank, one-beat segments that returned in turn to a few flows were
+accepted at 42 to 46% of offered cycles, since a drain picked a cycle
+ahead was dropped when the flow's fetch moved into R1 (review item B-1).
+The pick now leaves out every flow that will have a fetch in R1 or R2
+when the write happens, so a full-buffer hold lasts one cycle
+(specification sections 4.4 and 5.3). The sign-off bench's `one_bank`
+run now measures that returning traffic beside distinct flows (51.71%
+and 50.88%, at most one refused offered cycle in a row) and fails on
+the RTL before the mend. Commit `d80bcd6` added an early Liberty model
 at each corner beside the late one, and the model check now judges
 output hold (integration notes section 11, review item V-2).
 
-Run r28 lays the block out again with both, from synthesis
-(`runs/r28_residue_fields_and_early_models.rst`). Its first tree stage
-stopped on an OpenROAD error in the setup repair (ODB-0370, a clock
-gate's enable pin on a dont_touch gate); since `d1d27fd` the gates keep
-their masters by dont_use instead, and the run went on from the
-placement. Figures so far: setup +0.4 ps after placement, -87.7 ps
-after the tree stage (153 failing endpoints after its repair; r26
--90.4 ps), hold +8.3 ps, 72,153 cells. Its first global-route stage
-stopped on an internal error of OpenROAD's setup repair at its
-iteration cap (signal 6 in the move journal); since `6d64496` the cap
-is 301 iterations, past the iteration that met it, and the stage was
-started again from the tree database. It was running when this README
-was written; detailed routing, the timing
-ECO, the final database, the views and sign-off are still to come, so
-none of the sign-off figures below is of the current RTL. The model
-check of the new views was run by hand on r28's placed and tree
-databases with estimated parasitics (largest hold difference 0.47 ps
-against 2; each faulty copy failed), not yet on a routed database.
-
-A probe of the one-bank rate found traffic that misses it (review item
-B-1): one-beat segments of one bank that return in turn to six flows,
-with 3% of picks at random, are accepted at 43.0 to 45.8% of offered
-cycles against 50% (`make one-bank-return`, which fails). The
-sign-off bench's one-bank run, on distinct flows, gives 50.88%. The RTL
-is unchanged for it; it stands in `signoff/pending`.
+Run r29 (`runs/r29_drain_pick_eco.rst`) carries the drain repair into
+run r28's global-route database, which was laid out from synthesis with
+the header stage mend (`runs/r28_residue_fields_and_early_models.rst`),
+by a functional ECO (`make route FUNC_ECO_BASE=...`, flow stage
+`flow/func_eco.tcl`): the changed registers' fan-in cones come from the
+new netlist, and sign-off's equivalence check proves the ECO database's
+netlist equal to it. After the ECO the block stood at -105.6 ps (r28's
+global-route database: -83.9 ps). Its detailed routing was running when
+this README was written; the timing ECO, the final database, the views
+and sign-off are still to come. Run r30 lays the same RTL out from
+synthesis and was in placement. So none of the sign-off figures below
+is of the current RTL.
 
 Run r25 is the latest complete `make signoff` run, on the RTL before
 `8a93431`. Its tree and
@@ -156,7 +152,7 @@ unless a row says otherwise.
 | Clock tree | clock-pin slew at most 60 ps at TT; port registers near the mean | 31.0 ps at most; port registers within 40.4 ps of the mean at SS (limit 45.45) | r25 sign-off clocks | met |
 | Clock tree targets | insertion delay and skew of specification table 14; SRAM arrivals of table 15 | insertion 414.9, 309.8, 250.6 ps (met); skew 103.2, 71.7, 55.7 ps and gate lead 110.8, 82.5, 66.6 ps at SS, TT, FF; SRAM arrivals within tolerance but the fourth residue macro at SS (+25.6 ps against 25) | r25 final database, `make check-clock-tree` | open |
 | Beat rate, four banks | 100% | 100 | r25 sign-off bench | met |
-| Beat rate, one bank | at least 50% | 50.88 on one-beat segments of distinct flows; 43.00 to 45.78 on segments returning in turn to six flows with 3% random picks (seeds 1 to 3) | r25 sign-off goals; `make one-bank-return` at `d3403e6` | open |
+| Beat rate, one bank | at least 50% | 50.88 on one-beat segments of distinct flows and 51.71 on segments returning in turn to six flows with 3% random picks (the `one_bank` run's two phases); at most one refused offered cycle in a row; 51.74 to 52.01 on the returning traffic at seeds 1 to 4 | sign-off bench and `make one-bank-return` at `0476fb6` | met |
 | Latency without contention | at most 8 cycles | 8 | r25 sign-off bench | met |
 | Beat rate, full beats (specification section 4.5 mix) | measured, no target | 91.74% of offered cycles, 4.15% of beats with extra passes, 508.7 Gb/s at 0.909 ns | bench run `test=full_beats,seed=12` of `8663d60`; the same figures in r21, r24 and r25 | measured |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make test` at `d1d27fd` (r25: the same) | met |
@@ -178,8 +174,8 @@ unless a row says otherwise.
 | Sign-off | SIGNOFF PASS | 26 checks pass; open: slack | r25 | open |
 
 The open items are listed with their figures in `signoff/pending`:
-`hfe:slack` and the project's own `clock-tree`, `views` and
-`one-bank-return`. The sign-off command
+`hfe:slack` and the project's own `clock-tree` and `views`. The
+sign-off command
 measures clock-pin slew itself; the mode SDCs set no slew limit on
 clock paths, so the project has no clock slew script of its own. The
 setup target has now been missed by more than three different attempts
@@ -246,11 +242,12 @@ cores and the flow the rest.
 | `make views` | hand-off views in `build/views/`: netlists, SPEF, Liberty at SS, TT and FF, LEF abstract, standalone SDC of each mode, GDS |
 | `make signoff` | everything to GDS, the views, the project's own checks and `signoff run signoff/hfe.toml`; `DRT_END_ITER=N` makes N (counted from 0) the detailed router's last iteration (default 64), `DRT_THREADS` sets the router's threads (default `THREADS`), `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make eco` | setup repair on the extracted wires of the routed database by threshold-flavour swaps alone, no wire touched (`build/pnr/5_3_eco.odb`, specification section 10.6); `make signoff` runs it between routing and the final stage |
+| `make func-eco FUNC_ECO_BASE=DB` | a change of the RTL carried into a global-route database `DB` laid out from the netlist before it: the fan-in cones of the registers and macro pins that `FUNC_ECO_REGS` and `FUNC_ECO_PINS` name are copied from the current netlist, the old gates that drive nothing are removed, and the block is routed globally and repaired again (`build/pnr/5_1_func_eco.odb`); with `FUNC_ECO_BASE` set, `make route` and `make signoff` take this stage in place of the global-route stage |
 | `make check-clock-tree` | insertion delay, skew, gate lead and SRAM clock arrivals of the final database at SS, TT and FF against specification section 10.5 (`make check-clock-tree-bad` shows it failing on a faulty copy) |
 | `make views-check` | standalone SDC views and Liberty models timed against the flat block, and the hand-off check of approved cells and reserved M7 tracks on the final database, netlist and abstract (`make views-check-bad` shows each failing on its faulty input) |
 | `make equiv` | register-paired induction proof of the RTL against a reference commit (`EQUIV_GOLD`, the header stage's residue mend `8a93431`); `make equiv-bad` shows it failing on a faulty copy |
 | `make lockstep` | sign-off's bench runs with the working tree's RTL and a commit's (`LOCKSTEP_GOLD`, default `HEAD`) side by side, every output port compared in every cycle (`make lockstep-bad` shows it failing on a faulty copy) |
-| `make one-bank-return` | bench mode `one_bank_return`: one-beat segments of one bank returning in turn to a few flows, against the 50% one-bank rate (it fails on the current RTL, an open miss) |
+| `make one-bank-return` | bench mode `one_bank_return` at several seeds: one-beat segments of one bank returning in turn to a few flows, against the 50% one-bank rate |
 | `make gate-enables` | lists every clock gate whose enable has the header's re-pass decision in its fan-in, and fails if there is one (it fails on the current RTL) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets (chains traced port to port, south pins clear of the macros and their channels); `make check-floorplan-bad` shows it failing on faulty copies |
 | `make scan-shift-sim` | a pattern flushed through every chain of a netlist (Icarus) |
