@@ -142,13 +142,13 @@ covering trials are those of run r14 unless the column says otherwise.
    * - R13-1
      - serious
      - the enables of the R3 clock gates (merge ``u_cg_ctl``, ``u_cg_beat``, ``u_cg_ctx``, header ``u_cg_class``) wait for the header's re-pass decision of the same cycle and miss setup at the gate's early clock pin (-134.5 ps at SS)
-     - open. The third RTL change (gates on ``advance_back``, hold muxes on ``r3_repass``) was proven equivalent and then withdrawn: 715 hold muxes made the R3 window registers the worst class. The re-pass decision must move a stage earlier. Not started; considered after run r17, without a run: two R3 banks taking turns (the waiting slot's registers become the second bank, a registered pointer picks the bank in R3, the late decision only moves the pointer) would take every late enable off the gates without hold muxes, but put a two-way select with a registered select on every window read, the pass loop's own length select among them (``len_hot`` -54.2 ps in r17), and double the R3 window registers; r17's worst sign-off path has 130 ps between the pass state's clock pin and the gate copy's; the ECO's SLVT gate copies take a few picoseconds off the gate's setup and leave that lead (trial F of run r20); after run r21's ECO stage the class is still the worst at sign-off, -47.7 ps on 11 endpoints, with the header's pass loop next (-22.4 ps, 60 endpoints); run r23 tried the two banks (the R3 slot written into the bank that R3 does not use as it leaves R2, with its context lookup; every R3 read behind a two-way select on the bank pointer): equal at every port in lock-step runs and passing the function checks, but the select in front of the pass loop cost 142.7 to 295.4 ps at placement, and after the tree the version with pointer copies missed by 126 ps more than main on twice the endpoints; withdrawn. With the bank choice kept out of the loop (the length position kept for each bank, the type byte and the residue shift in each bank) the loop still missed by 94.5 ps at placement and the starting utilization was 0.4799. Run r24 gave the R3 copies a clock branch of their own (specification section 10.5), so that the loop's launch and capture clocks part at the branch root and not at the clock root: on the worst gate path the common-path credit went from 14.8 to 37.9 ps, and after the tree stage the class went from -91.0 to -65.3 ps and the pass loop from -49.2 to -28.7 ps (placement parasitics), after global routing the worst setup from -96.5 to -76.4 ps; signed off in run r24 at -40.4 ps (76 endpoints, -0.80 ns) against r21's -47.7 ps, with the common-path credit on the worst path at 35.4 ps; every failing path but two starts at the pass state, and those into ungated registers get no credit, since the ungated tree parts from the rest at the clock port. Run r25 drives that tree's root from the R3 branch's source net and gives the pass state's copies a branch buffer of their own: after the tree stage -56.6 ps (147 endpoints, -1.74 ns) against r24's -65.3 ps (270, -3.58 ns), after global routing -64.5 ps (-4.29 ns) against -76.4 ps (-6.33 ns), signed off at -25.1 ps (24 endpoints, -0.26 ns) against r24's -40.4 ps, SIGNOFF OPEN on slack alone; the R3 gate enables (9 endpoints, -25.1 ps), the pass loop (10, -9.0 ps) and the R4 base registers (4, -15.2 ps) remain, all but three from the pass state; the pass copy's registers come 132.7 ps after the capturing gate copy's clock pin on the worst path
+     - open. The third RTL change (gates on ``advance_back``, hold muxes on ``r3_repass``) was proven equivalent and then withdrawn: 715 hold muxes made the R3 window registers the worst class. The re-pass decision must move a stage earlier. Not started; considered after run r17, without a run: two R3 banks taking turns (the waiting slot's registers become the second bank, a registered pointer picks the bank in R3, the late decision only moves the pointer) would take every late enable off the gates without hold muxes, but put a two-way select with a registered select on every window read, the pass loop's own length select among them (``len_hot`` -54.2 ps in r17), and double the R3 window registers; r17's worst sign-off path has 130 ps between the pass state's clock pin and the gate copy's; the ECO's SLVT gate copies take a few picoseconds off the gate's setup and leave that lead (trial F of run r20); after run r21's ECO stage the class is still the worst at sign-off, -47.7 ps on 11 endpoints, with the header's pass loop next (-22.4 ps, 60 endpoints); run r23 tried the two banks (the R3 slot written into the bank that R3 does not use as it leaves R2, with its context lookup; every R3 read behind a two-way select on the bank pointer): equal at every port in lock-step runs and passing the function checks, but the select in front of the pass loop cost 142.7 to 295.4 ps at placement, and after the tree the version with pointer copies missed by 126 ps more than main on twice the endpoints; withdrawn. With the bank choice kept out of the loop (the length position kept for each bank, the type byte and the residue shift in each bank) the loop still missed by 94.5 ps at placement and the starting utilization was 0.4799. Run r24 gave the R3 copies a clock branch of their own (specification section 10.5), so that the loop's launch and capture clocks part at the branch root and not at the clock root: on the worst gate path the common-path credit went from 14.8 to 37.9 ps, and after the tree stage the class went from -91.0 to -65.3 ps and the pass loop from -49.2 to -28.7 ps (placement parasitics), after global routing the worst setup from -96.5 to -76.4 ps; signed off in run r24 at -40.4 ps (76 endpoints, -0.80 ns) against r21's -47.7 ps, with the common-path credit on the worst path at 35.4 ps; every failing path but two starts at the pass state, and those into ungated registers get no credit, since the ungated tree parts from the rest at the clock port. Run r25 drives that tree's root from the R3 branch's source net and gives the pass state's copies a branch buffer of their own: after the tree stage -56.6 ps (147 endpoints, -1.74 ns) against r24's -65.3 ps (270, -3.58 ns), after global routing -64.5 ps (-4.29 ns) against -76.4 ps (-6.33 ns), signed off at -25.1 ps (24 endpoints, -0.26 ns) against r24's -40.4 ps, SIGNOFF OPEN on slack alone; the R3 gate enables (9 endpoints, -25.1 ps), the pass loop (10, -9.0 ps) and the R4 base registers (4, -15.2 ps) remain, all but three from the pass state; the pass copy's registers come 132.7 ps after the capturing gate copy's clock pin on the worst path; run r30, the RTL with the header stage mend and the drain pick laid out from synthesis, signed off at -80.3 ps (199 endpoints, -6.56 ns), 183 of the endpoints reached from the pass state
      - ``make equiv`` (12,980 register pairs proven against run r13's RTL), its faulty copy, ``make gate-enables`` (fails on the current RTL, listing the four gates), trials s5rtl and s5int; an independent review of the change from the specification and the change alone (no functional finding, timing gain unproven; lock-step RTL compare of four bench tests with no mismatch); run r17 (RTL change 4: the class is still the worst at sign-off, -81.8 ps on 20 endpoints); trials M4 and T3 of run r18 (small copies cut the gate lead to about 50 ps without moving the class; copies on one clock arrival: -95.1 to -91.0 ps after the tree); run r23 (versions B1 to B6: lock-step runs, function checks, ``make gate-enables`` passing on the banks and failing on a faulty copy, an independent review with no functional finding, placement and tree figures); run r24 (trials A0, A and B of the branch on r21's placement; B to sign-off: -40.4 ps, SIGNOFF OPEN on slack alone; trial D before its repair); run r25 (tree and global-route stages; sign-off at -25.1 ps, ``runs/r25_register_tree_root.rst`` sections 6 and 8); run r27 (trials on r25's placement: R3 gate copies driving their leaf buffers directly gained 1.6 ps after the tree and nothing after global routing, -64.5 ps; one pass-state copy lost 11.9 ps on the gate enables after the tree; on r26's placement the first change gained 4.5 ps on the gate enables and lost 0.61 ns in total after the tree)
    * - R13-2
      - serious
      - 347 ps of insertion delay and 89 ps of skew at SS, paid through the timing derates on every path
      - targets with their derivation (specification 10.5, table 14) and ``make check-clock-tree`` at SS, TT and FF; trials of gate clusters, tree scope and insertion-delay balancing; a clock branch of its own for the R3 loop, whose paths then share the clock down to the branch root (run r24)
-     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps and gate lead 103.5, 77.8 and 63.7 ps at SS, TT and FF: fails) and on its faulty copy (fails); trials A to D; run r15's final database (skew 91.7, 66.5 and 54.4 ps, gate lead 114.3, 84.5 and 67.7 ps: fails, listed in the open items); trials M and H of run r16; run r17's final database (skew 116.6, 79.5 and 61.3 ps, gate lead 111.5, 83.2 and 67.5 ps: fails); trials T, T2 and T3 of run r18 (finding T-2); run r19's final database (skew 118.6, 87.2 and 68.6 ps, gate lead 110.8, 82.4 and 66.6 ps: fails; insertion delay met); trial L2 of run r20 (gate copies driving their leaf buffers: gated registers' median arrival 446.5 to 438.8 ps, stopped during the repair); run r21's final database (skew 93.5, 64.7 and 49.5 ps with the registers moved off trunk nets, gate lead 111.1, 82.7 and 66.7 ps: fails; insertion delay and SRAM arrivals met); run r24's final database (skew 105.1, 74.7 and 58.5 ps, the R3 copies' registers held at the planned late arrival; gate lead 111.2, 82.8 and 66.9 ps: fails; insertion delay and SRAM arrivals met); run r25's final database (the ungated tree's root on the R3 branch's source net; skew 103.2, 71.7 and 55.7 ps, gate lead 110.8, 82.5 and 66.6 ps: fails; insertion delay met)
+     - ``scripts/check_clock_tree.tcl`` on r13's final database (skew 92.6, 63.4 and 48.3 ps and gate lead 103.5, 77.8 and 63.7 ps at SS, TT and FF: fails) and on its faulty copy (fails); trials A to D; run r15's final database (skew 91.7, 66.5 and 54.4 ps, gate lead 114.3, 84.5 and 67.7 ps: fails, listed in the open items); trials M and H of run r16; run r17's final database (skew 116.6, 79.5 and 61.3 ps, gate lead 111.5, 83.2 and 67.5 ps: fails); trials T, T2 and T3 of run r18 (finding T-2); run r19's final database (skew 118.6, 87.2 and 68.6 ps, gate lead 110.8, 82.4 and 66.6 ps: fails; insertion delay met); trial L2 of run r20 (gate copies driving their leaf buffers: gated registers' median arrival 446.5 to 438.8 ps, stopped during the repair); run r21's final database (skew 93.5, 64.7 and 49.5 ps with the registers moved off trunk nets, gate lead 111.1, 82.7 and 66.7 ps: fails; insertion delay and SRAM arrivals met); run r24's final database (skew 105.1, 74.7 and 58.5 ps, the R3 copies' registers held at the planned late arrival; gate lead 111.2, 82.8 and 66.9 ps: fails; insertion delay and SRAM arrivals met); run r25's final database (the ungated tree's root on the R3 branch's source net; skew 103.2, 71.7 and 55.7 ps, gate lead 110.8, 82.5 and 66.6 ps: fails; insertion delay met); run r30's final database (skew 114.4, 104.1 and 98.2 ps, gate lead 166.4, 137.6 and 120.8 ps at an entry gate with a far register: fails; insertion delay met)
    * - R13-3
      - serious
      - gate copies made after stitching put neighbours in a chain on leaves up to 63 ps apart; the hold repair reported 313 buffers while the database gained 8,941
@@ -158,7 +158,7 @@ covering trials are those of run r14 unless the column says otherwise.
      - moderate
      - five SRAM clock pins hung on delay-buffer nets ahead of the leaves (state macros 47 to 98 ps late at SS)
      - each macro's arrival chosen from its read and write paths (specification table 15) and met on the ungated branch that gives it, chosen twice
-     - trial s5b (all nine macros within 17 ps of target after the tree); ``scripts/check_clock_tree.tcl`` on run r15 (eight of nine within tolerance at SS, one state macro 25.6 ps early; one residue macro 17.3 ps early at FF); run r17 (four late at SS); run r19 (all nine within tolerance at SS, TT and FF); run r25 (the fourth residue macro 25.6 ps late at SS against 25, the other eight and every macro at TT and FF within tolerance)
+     - trial s5b (all nine macros within 17 ps of target after the tree); ``scripts/check_clock_tree.tcl`` on run r15 (eight of nine within tolerance at SS, one state macro 25.6 ps early; one residue macro 17.3 ps early at FF); run r17 (four late at SS); run r19 (all nine within tolerance at SS, TT and FF); run r25 (the fourth residue macro 25.6 ps late at SS against 25, the other eight and every macro at TT and FF within tolerance); run r30 (7, 8 and 7 of 9 within tolerance at SS, TT and FF)
    * - R13-5
      - moderate
      - setup repaired only on the worst tenth after the tree and never after global routing or on the routed database
@@ -218,14 +218,14 @@ covering trials are those of run r14 unless the column says otherwise.
      - serious
      - a class write that moves a flow's type byte or length field to a position that an earlier beat has already brought in places it in the residue part of the next window; the header stage looked for the type byte among the beat's own bytes only, so the header never got a template, and a header pass that found the next header up to 15 bytes before the beat stored its start zero-extended, 512 bytes off, which misplaced the flow's later headers until its next context initialization
      - the type byte is kept as a window index like the first length byte, with the offset folded into the adds where positions are loaded, so that the R3 pass loop gains no add, and the header pass sign-extends the next start (commit ``8a93431``, specification section 2.4)
-     - ``passes`` (two directed cases at its start: type byte and length moved to byte 20 between beats 1 and 2; both fail on the RTL before ``8a93431`` and pass on it; by hand at LANES = 5 too); ``make equiv`` against run r13's RTL leaves 13 register pairs unproven, all in the changed logic (header start sign bits, template known, template address), and proves 12,958; run r28
+     - ``passes`` (two directed cases at its start: type byte and length moved to byte 20 between beats 1 and 2; both fail on the RTL before ``8a93431`` and pass on it; by hand at LANES = 5 too); ``make equiv`` against run r13's RTL leaves 13 register pairs unproven, all in the changed logic (header start sign bits, template known, template address), and proves 12,958; run r30 (sign-off's bench, equivalence and RTL checks on the layout of this RTL pass)
    * - V-2
      - serious
      - the Liberty models held the late clock-to-output table only, so output hold at the top level was optimistic (206 ps at SS on ``s_axis_tready`` in run r13), and the model check printed output hold without judging it
      - an early model at each corner, written in the same session from the shortest paths, read as the min library beside the late model; the model check judges every port's setup and hold, outputs included, within 2 ps (integration notes section 11)
-     - ``make views-check`` and ``make views-check-bad`` (the early model with one output arc 30 ps late fails on that port's hold), run by hand on run r28's placed database with estimated parasitics (largest hold difference 0.44 ps); run r28's ``make signoff``
+     - ``make views-check`` and ``make views-check-bad`` (the early model with one output arc 30 ps late fails on that port's hold), run by hand on run r28's placed database with estimated parasitics (largest hold difference 0.44 ps); run r30's ``make signoff`` on its final database and extraction: setup and hold, output hold included, within 0.76 ps at SS, 0.75 ps at TT and FF, and each faulty copy fails
    * - B-1
      - serious
      - found by a probe of the one-bank rate, not by a review: one-beat segments of one bank that return in turn to six flows, with 3% of picks at random, were accepted at 43.0 to 45.8% of offered cycles against the 50% of the statement of work, since a drain picked a cycle ahead for a flow whose fetch was in R0 was dropped when that fetch entered R1, and the cycle drained nothing
      - the pick leaves out the entries whose flow will have a fetch in R1 or R2 in the write's cycle, from R0 and R1 when the front advances and from R1 and R2 when it holds, with the advance selecting between the two picks at the registers (specification section 5.3); the assertion ``hold_lasts_one_cycle`` checks that a full-buffer hold ends after one cycle
-     - the sign-off bench's ``one_bank`` run, whose ``beat_rate_pct`` is the lower of its distinct-flow and returning-flow phases and which fails on more than one refused offered cycle in a row (fails on the RTL before the change: 44.07%, two refused cycles in a row); ``make one-bank-return`` at seeds 1 to 4; run r29
+     - the sign-off bench's ``one_bank`` run, whose ``beat_rate_pct`` is the lower of its distinct-flow and returning-flow phases and which fails on more than one refused offered cycle in a row (fails on the RTL before the change: 44.07%, two refused cycles in a row); ``make one-bank-return`` at seeds 1 to 4; run r30 (sign-off's bench on this RTL: ``bench_min_beat_rate_pct`` 50.88)

@@ -16,31 +16,31 @@ two copies, and neither holds an instance-specific value. Its function is
 given in the Ozieri-HFE header field extractor specification and its ports
 in the Ozieri-HFE interface document.
 
-The block is **not signed off**. The latest complete run is r21 (main's
-flow at commit ``73c4f57``, the first with the timing ECO stage). One
-sign-off item is open: setup at the slow corner (SS) in the functional
-mode misses by 47.7 ps on 77 endpoints. Hold is met at every corner in
-both modes (+0.58 ps at FF), the clocks check meets the clock-pin slew
-(33.6 ps against 60 at TT) and the port registers' spread (38.5 ps
-against 45.45 at SS), and routing, DRC and LVS are clean; every other
-sign-off check passes. The project's clock tree check fails on skew
-and gate lead; its Liberty model check passes. r21 built every view of
-section 11 from its own final database; the SDC views, the Liberty
-models and the hand-off check passed there, and each faulty copy
+The block is **not signed off**. The latest complete run is r30 (the
+RTL of commit ``0476fb6`` laid out from synthesis, record
+``runs/r30_mended_rtl_signoff.rst``). Setup at the slow corner (SS) in
+the functional mode misses by 80.3 ps on 199 endpoints, and sign-off's
+clocks check fails on clock-pin slew at TT (112.6 ps against 60 on one
+register, three pins over). Hold is met at every corner in both modes
+(+1.72 ps at FF), and routing, DRC and LVS are clean; every other
+sign-off check passes. The project's clock tree check fails on skew,
+gate lead and SRAM arrivals. r30 built every view of section 11 from
+its own final database; the SDC views, the Liberty models (output hold
+included) and the hand-off check passed there, and each faulty copy
 failed. Section 12 lists what is open. The figures in these notes are
 still those of run r13 (recorded at commit ``afc4db0``, every stage
-script that of commit ``ec2d7db``), unless they name another run;
-r15's, r17's, r19's and r21's are in their records
-(``runs/r15_main_flow_signoff.rst``, ``runs/r17_rtl_change4_signoff.rst``,
-``runs/r19_tree_changes_signoff.rst``, ``runs/r21_eco_signoff.rst``).
-Between those runs the outline, pin positions, power grid and chain
-lengths are the same, and the reserved tracks are free in each; the
-order of flops within the chains, the cell count, wire (6,827 um on M7
-in r21), IR drop, power and clock figures differ, by the amounts in
-those records. From r21 on, the timing ECO stage swaps cells to SLVT,
-sequential cells among them, so the final database holds SLVT
-registers and clock gate copies (their views are in the kit's SLVT
-sequential library; r21 has 10.8% SLVT cells).
+script that of commit ``ec2d7db``) where they name r13; later runs'
+figures are in their records in ``runs/``. Since r13 the outline, power
+grid and chain count are the same, and the reserved tracks are free in
+each run; the south pins take only the spans of the south edge that no
+macro or channel blockage reaches since commit ``7c3b8de`` (run r26),
+so table 3's south pin positions are r13's and not the current ones;
+the order of flops within the chains, the cell count, wire, IR drop,
+power and clock figures differ, by the amounts in the run records. The
+timing ECO stage swaps cells to SLVT, sequential cells among them, so
+the final database holds SLVT registers and clock gate copies (their
+views are in the kit's SLVT sequential library; r30 has 9.2% SLVT
+cells).
 
 2. Outline and orientation
 ==========================
@@ -565,6 +565,12 @@ views written again from it:
                                track and an abstract obstruction on one fail
    ==========================  ==================================================
 
+On run r30's final database and extraction, with the early models,
+the SDC views were within 0.90 ps and the late and early models within
+0.76 ps (SS), 0.75 ps (TT) and 0.75 ps (FF) of the flat block at every
+port, setup and hold, output hold included; each faulty copy failed
+(run record r30, table 3).
+
 Against sign-off's derated timing the models' input arcs at SS are
 optimistic by up to 35 ps for setup and 26 ps for hold (run r13), so the
 top level must apply its own derates. Run r13's models held the late
@@ -578,28 +584,29 @@ tolerance. The reset inputs, bounded by ``set_max_delay
 ==============
 
 The block is not signed off. The items below are open or unchecked in
-run r13.
+run r30.
 
-.. table:: Table 12. Open items (r13)
+.. table:: Table 12. Open items (r30)
 
    ===========================  =============================================================
    Item                         State
    ===========================  =============================================================
-   Setup at SS, func            -134.5 ps, 626 of 25,100 endpoints, -23.25 ns in all, mostly
-                                R3 and R4 registers behind the header's length loop. It is
-                                met at TT (+112.6 ps) and FF (+196.0 ps). The misses include
-                                the input ports ``m_rec_ready`` (-43.4 ps) and
-                                ``s_axis_tvalid`` (-22.8 ps). The next steps are in run
-                                record r13, section 5.
-   Sign-off verdict             SIGNOFF OPEN, 27 checks passed, slack open
+   Setup at SS, func            -80.3 ps, 199 of 25,085 endpoints, -6.56 ns in all, 183 of
+                                them reached from the header's pass state (R3 gate enables,
+                                the pass loop back to ``len_hot``, the header's next start,
+                                the R4 base registers). It is met at TT (+137.0 ps) and FF
+                                (+216.7 ps) and in the shift mode.
+   Clock-pin slew at TT         112.6 ps at ``u_ctx_ctrl.buf_residue[83]/CLK`` against 60,
+                                three pins over, all behind leaf buffers near the residue
+                                macros; sign-off's clocks check fails on it
+   Clock tree targets           skew 114.4 ps and gate lead 166.4 ps at SS against 60; two
+                                SRAM clock arrivals out of tolerance at SS
+   Sign-off verdict             SIGNOFF FAIL, 25 checks passed, clocks failed, slack open
    DRC                          no marker in the 88 of 440 windows judged, the other 352
                                 windows not run
-   Timing models                no OCV derate (section 11.3); r13's models had no early
-                                arcs, so their output hold was optimistic by up to 206 ps
-                                at SS
+   Timing models                no OCV derate (section 11.3); output hold judged and within
+                                tolerance at every corner
    SRAM models                  typical-only, so timing, power and IR drop are estimates
-   Port register spread         44.5 ps at SS against a 45.45 ps limit, met by less
-                                than 1 ps
    Orientation                  only R0 built and checked
    Antenna                      not judged, the kit has no antenna rules
    LVS                          clean on metal and vias traced to the cells' pins, since

@@ -12,6 +12,13 @@
 # legalized, the block is routed globally again, and hold is repaired.
 # Signoff's equivalence check then compares the final netlist with the
 # new synthesized one.
+#
+# Not part of the build or CI: no make target runs this script or
+# flow/func_eco_cones.tcl. They run at commit 1fe6715, whose flow/pnr.mk
+# has the stage (make func-eco FUNC_ECO_BASE=DB, and make route or make
+# signoff route from its database); there they carried the drain pick of
+# commit 0476fb6 into run r28's global-route database (run r29). The
+# layout of record of that RTL is laid out from synthesis instead.
 
 set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out_dir  [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "$build/pnr"}]

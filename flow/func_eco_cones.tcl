@@ -9,6 +9,9 @@
 # Tcl list: "cell INST MASTER", "pin INST PIN NET" for a cone cell's
 # pin, "target REG PIN NET" for a changed register's input, and
 # "source NET KIND NAME PIN" for a cone input (KIND reg or port).
+#
+# Not part of the build or CI: flow/func_eco.tcl runs it, at commit
+# 1fe6715 (see there).
 
 set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set netlist  [expr {[info exists ::env(FUNC_ECO_NETLIST)] ? $::env(FUNC_ECO_NETLIST) : "$build/synth/hfe.v"}]

@@ -67,46 +67,15 @@ cts: place
 global-route: cts
 	$(call pnr_stage,5_1_grt,flow/global_route.tcl,flow/global_route.tcl flow/platform.tcl flow/cell_count.tcl flow/clock_gates.tcl constraints/hfe_func.sdc $(PNR)/4_cts.stamp)
 
-# A functional ECO carries a change of the RTL into a global-route
-# database laid out from the netlist before it (FUNC_ECO_BASE): the
-# registers that FUNC_ECO_REGS names and the macro pins of FUNC_ECO_PINS
-# take their fan-in cones from the current netlist. The defaults are the
-# logic that the drain pick of commit 75cc201 and its later form change.
-# Without FUNC_ECO_BASE the block is laid out from the current netlist
-# and the stage is left out.
-FUNC_ECO_BASE ?=
-FUNC_ECO_REGS ?= u_ctx_ctrl.pick_q* u_ctx_ctrl.g_bank*.u_bank.wr_addr* u_ctx_ctrl.buf_valid* \
-                 u_ctx_ctrl.wb_block* u_ctx_ctrl.r2_hit*
-FUNC_ECO_PINS ?= u_ctx_ctrl.g_bank*.u_bank.u_*.u_macro/ce_in u_ctx_ctrl.g_bank*.u_bank.u_*.u_macro/we_in
-FUNC_ECO_SETUP_ITERATIONS ?= 40
-export FUNC_ECO_BASE FUNC_ECO_REGS FUNC_ECO_PINS FUNC_ECO_SETUP_ITERATIONS
-
-.PHONY: func-eco
-
-func-eco: synth
-	@mkdir -p $(PNR)
-	@test -f "$(FUNC_ECO_BASE)" || { echo "func-eco: no base database $(FUNC_ECO_BASE)"; exit 1; }
-	@echo "func_eco_regs $(FUNC_ECO_REGS) pins $(FUNC_ECO_PINS) setup_iterations $(FUNC_ECO_SETUP_ITERATIONS)" > $(PNR)/func_eco_settings.txt
-	$(call pnr_stage,5_1_func_eco,flow/func_eco.tcl,flow/func_eco.tcl flow/func_eco_cones.tcl flow/platform.tcl flow/cell_count.tcl flow/clock_gates.tcl constraints/hfe_func.sdc $(BUILD)/synth/hfe.v $(FUNC_ECO_BASE) $(PNR)/func_eco_settings.txt)
-
-ifeq ($(strip $(FUNC_ECO_BASE)),)
-ROUTE_FROM := 5_1_grt
-ROUTE_AFTER := global-route
-else
-ROUTE_FROM := 5_1_func_eco
-ROUTE_AFTER := func-eco
-endif
-export ROUTE_FROM
-
 # The iteration cap and the router's own thread count are written to a
 # file of the stage's inputs, so a new setting routes again.
 DRT_END_ITER ?= 64
 DRT_THREADS  ?= $(THREADS)
 export DRT_END_ITER DRT_THREADS
 
-route: $(ROUTE_AFTER)
+route: global-route
 	@echo "droute_end_iter $(DRT_END_ITER) threads $(DRT_THREADS)" > $(PNR)/route_settings.txt
-	$(call pnr_stage,5_2_route,flow/detail_route.tcl,flow/detail_route.tcl flow/platform.tcl $(PNR)/$(ROUTE_FROM).stamp $(PNR)/route_settings.txt)
+	$(call pnr_stage,5_2_route,flow/detail_route.tcl,flow/detail_route.tcl flow/platform.tcl $(PNR)/5_1_grt.stamp $(PNR)/route_settings.txt)
 
 # Setup repaired once more on the extracted wires of the routed
 # database, by threshold-voltage swaps that keep every wire in place.

@@ -49,6 +49,8 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r26    sign-off         3          -60.0       -0.80        +1.5      0         0       71,236 / --       ``r26_south_pins.rst``
    r27    global route     3          -64.5       -4.21        +2.9      0         --      71,334 / --       ``r27_r3_gate_lead_trials.rst``
    r28    clock tree       3          -87.7       -2.29        +8.3      --        --      72,153 / --       ``r28_residue_fields_and_early_models.rst``
+   r29    detailed route   3          -105.6      -13.46       +4.4      --        776     74,394 / --       ``r29_drain_pick_eco.rst``
+   r30    sign-off         3          -80.3       -6.56        +1.7      0         0       71,013 / 10,517   ``r30_mended_rtl_signoff.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -67,8 +69,8 @@ runs with it.
 r13 is the second complete ``make signoff`` run, on the second RTL change
 after the freeze with port buffers and setup and hold repair after the
 tree. Its figures are sign-off's (hold at FF, the worst corner), its DRC
-count is the router's and the deck's (both none). ``final.png`` is r13's
-final database, and ``signoff.csv`` holds r13's figures with two more,
+count is the router's and the deck's (both none). ``final.png`` was r13's
+final database, and ``signoff.csv`` held r13's figures with two more,
 ``bench_full_beat_rate_pct`` and ``bench_full_beat_extra_pass_pct``,
 written by a bench-only sign-off run with ``--record`` when the full-beat
 run was added.
@@ -85,7 +87,7 @@ latest sign-off run.
 r15 is the third complete ``make signoff`` run, the first of main's
 flow since r13 (commit ``2037068``, r13's RTL), from an empty build
 folder. Its figures are sign-off's (hold at FF), and ``signoff.csv`` and
-``final.png`` are r15's.
+``final.png`` were r15's.
 
 r16 is a set of trials beside r15 on trial s5b's databases: balanced
 trees for deeply buffered high-fanout nets (F) and a placement without
@@ -103,7 +105,7 @@ tree stage, the last trial stage that ended. Only change 4 is in main
 r17 is the fourth complete ``make signoff`` run, the first with RTL
 change 4 (commit ``a8cea46``); its stages through detailed placement are
 trial H's databases of the same inputs. Its figures are sign-off's
-(hold at FF, the worst corner); ``signoff.csv`` and ``final.png`` are
+(hold at FF, the worst corner); ``signoff.csv`` and ``final.png`` were
 r17's.
 
 r18 is a set of trials beside r17 on r17's placed database, judged
@@ -169,7 +171,7 @@ and gives the pass state's gate copies a branch buffer of their own
 rest at ``1f59be5``). Its row gives sign-off's figures (hold at FF):
 sign-off's only open check is setup at SS; the project's Liberty model
 check failed on one port and its clock tree check on skew, gate lead and
-one SRAM arrival. ``signoff.csv`` and ``final.png`` are r25's.
+one SRAM arrival.
 
 r26 keeps the south pins out of the spans in front of the macros and
 their channels (review item V-1), from the floorplan on, at commit
@@ -186,4 +188,18 @@ r28 is the first layout of the mended header stage (commit ``8a93431``)
 with the early Liberty models (``d80bcd6``), from synthesis, at
 ``d1d27fd`` after its first tree stage stopped on ODB-0370. Its row
 gives the tree stage (hold the worst of SS and FF, total after its setup
-repair); its later stages had not run when the row was written.
+repair). Its global-route stage ended at -83.9 ps (-8.87 ns), and the
+run went no further: that database was the base of r29.
+
+r29 carries the drain pick repair (commits ``75cc201`` and
+``0476fb6``) into r28's global-route database by a functional ECO. Its
+row gives the ECO stage's database (hold at FF) and the detailed
+router's marker count after its eighth iteration: the kernel stopped
+the router for want of memory in its ninth, and the run was not started
+again.
+
+r30 lays out the RTL of ``0476fb6`` from synthesis: the tenth complete
+``make signoff`` run. Its row gives sign-off's figures (hold at FF).
+Sign-off failed its clocks check on clock-pin slew at TT and left setup
+at SS open; every view check passed, output hold included.
+``signoff.csv`` and ``final.png`` are r30's.

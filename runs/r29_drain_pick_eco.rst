@@ -111,10 +111,37 @@ mends the report alone; the database was kept and its stamp written for
 the mended script, and the path report was made in a separate session on
 the same database.
 
-3. Detailed routing and sign-off
-================================
+3. Detailed routing
+===================
 
 Detailed routing started at 04:28 with the same settings as r25
-(``DRT_THREADS=14 DRT_END_ITER=9``). It was running when this record was
-written; the timing ECO, the final database, the views and sign-off are
-still to come.
+(``DRT_THREADS=14 DRT_END_ITER=9``), beside run r30's global routing and
+a clean-checkout test run. Its marker counts fell slowly:
+
+.. table:: Table 4. Detailed routing of r29 and r30
+
+   =========  ===========  ===========
+   Iteration  r29          r30
+   =========  ===========  ===========
+   0          23,413       21,277
+   1          4,284        2,136
+   2          3,303        1,357
+   3          1,215        22
+   4          1,012        4
+   5          910          7
+   6          806          2
+   7          776          0
+   =========  ===========  ===========
+
+In its ninth iteration, at 07:49, the kernel stopped the router for want
+of memory (26.5 GB resident, with the two other runs on the same 47 GB
+machine), so r29 has no routed database, views or sign-off. Where its
+remaining markers lay was not read. r30, placed from synthesis, routed
+clean in its eighth iteration. r29
+was not started again: r30 lays out the same RTL from synthesis and is
+the layout of record for it (run record r30).
+
+The ECO stage and its scripts stay in the tree, outside ``make`` and CI:
+``make func-eco`` with ``FUNC_ECO_BASE`` set runs them at commit
+``1fe6715`` on run r28's global-route database (r28's layout of commit
+``6d64496``).
