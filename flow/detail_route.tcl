@@ -10,7 +10,8 @@ file mkdir $reports
 
 source flow/platform.tcl
 hfe_read_libs
-read_db $out_dir/5_1_grt.odb
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "5_1_grt"}]
+read_db $out_dir/$route_from.odb
 
 # ==================================================================
 # Detailed routing
