@@ -919,18 +919,3 @@ to stop it. The SLVT sequential cells are on the approved
 list but also on the flow's dont-use list, so synthesis and the earlier
 repairs never pick them, and only this stage and the scripts that time
 the final database load their views.
-
-A second stage after it repairs clock-pin slew (``flow/clock_eco.tcl``).
-The tree builder can leave a leaf net that runs far to one or two
-sinks: on run r30's routed wires nine clock pins near the residue
-macros had more than 50 ps of slew at TT, the worst 112.6 ps on a
-register 134 um from its leaf buffer, and three were over sign-off's
-limit of 60 ps. The stage times the database on the timing ECO's
-extraction at TT, and every clock input pin of a register, clock gate
-or macro over 50 ps gets a BUFx12 halfway between its net's driver and
-those pins, driving them alone, so that the wire is split in two of
-about half the length. Only the new buffers are legalized, with every
-other cell locked; the split nets lose their wires and are routed again
-globally and in detail, and every other wire stays. The result is
-extracted in a session of its own, and the stage fails if a clock pin
-is still over 50 ps.

@@ -9,7 +9,16 @@
 # residue buffer register at the end of a leaf wire of 134 um), where
 # run r25's worst was 31.0 ps; sign-off's clocks check failed on them.
 #
-# This stage times the timing-ECO database on that stage's extraction at
+# Not part of the build or CI: no make target runs this script or
+# flow/clock_eco_timing.tcl now. They run at commit 3c50068, whose
+# flow/pnr.mk has the stage (make clock-eco, between the timing ECO and
+# the final stage). Its one run, on run r30's routed database (run r31),
+# placed eight buffers but did not converge in detailed routing: 1,774
+# markers after the router's first iteration and 1,546 after its second,
+# 1,533 of them metal spacing on M1 and M2, 31 minutes an iteration, and
+# the third stopped with DRT-1231 on a pin of an untouched net.
+#
+# The stage times the timing-ECO database on that stage's extraction at
 # TT, and every clock input pin (register, clock gate or macro) whose
 # slew exceeds CLOCK_ECO_SLEW_PS (default 50 ps, 10 ps under the limit)
 # gets a clock buffer of the tree's own kind, placed halfway between its

@@ -5,7 +5,7 @@
 # Run by flow/clock_eco.tcl on its database and extraction: worst setup
 # and hold over SS and FF in the functional mode, and the ten worst
 # endpoints of each. The same parasitics serve both corners, as in
-# flow/eco.tcl.
+# flow/eco.tcl. Not part of the build (see flow/clock_eco.tcl).
 
 set ::hfe_corners {slow fast}
 source flow/platform.tcl

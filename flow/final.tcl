@@ -10,7 +10,7 @@ file mkdir $reports
 
 source flow/platform.tcl
 hfe_read_libs
-read_db $out_dir/5_4_clock_eco.odb
+read_db $out_dir/5_3_eco.odb
 
 # ==================================================================
 # Filler cells

@@ -15,7 +15,7 @@ export BUILD THREADS
 PNR      := $(BUILD)/pnr
 OPENROAD := openroad -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: floorplan pdn scan-swap global-place scan-stitch place cts global-route route eco clock-eco final gds check-floorplan check-floorplan-bad check-clock-tree check-clock-tree-bad
+.PHONY: floorplan pdn scan-swap global-place scan-stitch place cts global-route route eco final gds check-floorplan check-floorplan-bad check-clock-tree check-clock-tree-bad
 
 # Runs stage $(1) with script $(2) unless its stamp holds the hash of files $(3).
 define pnr_stage
@@ -82,19 +82,8 @@ route: global-route
 eco: route
 	$(call pnr_stage,5_3_eco,flow/eco.tcl,flow/eco.tcl flow/platform.tcl flow/seq_slvt.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/5_2_route.stamp)
 
-# Clock pins whose slew at TT exceeds CLOCK_ECO_SLEW_PS on the routed
-# wires get a clock buffer halfway along their wire, and the split nets
-# are routed again (specification section 10.6). The target and the
-# router's settings are written to a file of the stage's inputs.
-CLOCK_ECO_SLEW_PS ?= 50
-export CLOCK_ECO_SLEW_PS
-
-clock-eco: eco
-	@echo "clock_eco_slew_ps $(CLOCK_ECO_SLEW_PS) droute_end_iter $(DRT_END_ITER) threads $(DRT_THREADS)" > $(PNR)/clock_eco_settings.txt
-	$(call pnr_stage,5_4_clock_eco,flow/clock_eco.tcl,flow/clock_eco.tcl flow/clock_eco_timing.tcl flow/platform.tcl flow/seq_slvt.tcl flow/cell_count.tcl constraints/hfe_func.sdc $(PNR)/5_3_eco.stamp $(PNR)/clock_eco_settings.txt)
-
-final: clock-eco
-	$(call pnr_stage,6_final,flow/final.tcl,flow/final.tcl flow/platform.tcl $(PNR)/5_4_clock_eco.stamp)
+final: eco
+	$(call pnr_stage,6_final,flow/final.tcl,flow/final.tcl flow/platform.tcl $(PNR)/5_3_eco.stamp)
 	$(PYTHON_EXE) scripts/layout_picture.py $(PNR)/reports/final_shapes.txt $(PNR)/reports/final.png
 
 # ==================================================================

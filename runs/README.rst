@@ -51,6 +51,7 @@ Hold, overflow and DRC count are given only where the stage measures them.
    r28    clock tree       3          -87.7       -2.29        +8.3      --        --      72,153 / --       ``r28_residue_fields_and_early_models.rst``
    r29    detailed route   3          -105.6      -13.46       +4.4      --        776     74,394 / --       ``r29_drain_pick_eco.rst``
    r30    sign-off         3          -80.3       -6.56        +1.7      0         0       71,013 / 10,517   ``r30_mended_rtl_signoff.rst``
+   r31    clock ECO        3          --          --           --        --        1,546   71,021 / --       ``r31_clock_slew_eco.rst``
    =====  ===============  =========  ==========  ===========  ========  ========  ======  ================  =======================================
 
 Cells are standard-cell instances without the nine macros, and area is
@@ -203,3 +204,9 @@ r30 lays out the RTL of ``0476fb6`` from synthesis: the tenth complete
 Sign-off failed its clocks check on clock-pin slew at TT and left setup
 at SS open; every view check passed, output hold included.
 ``signoff.csv`` and ``final.png`` are r30's.
+
+r31 tries a clock-pin slew repair on r30's routed database: eight
+clock buffers and the split nets routed again. Its row gives the
+detailed router's marker count after its second iteration; the router
+stopped in its third on a pin without an access point, and the stage is
+not in the flow.

@@ -193,7 +193,7 @@ BUFx12, 16.2 fF of wire); and the clock pins of two residue macros
 (63.2 and 71.6 ps) at the end of their own clock buffers' wires. The
 tree builder placed those leaf buffers near the rest of their clusters,
 and the routed wires' resistance gives the slew; r25's placement had no
-such sink. r30 carries no repair of it.
+such sink. r30 carries no repair of it; run r31 tried one (run record r31).
 
 .. table:: Table 5. Misses of r30 by class (SS, func; from sign-off's endpoint table, each endpoint once)
 

@@ -31,9 +31,7 @@ fetch moves into R1, specification sections 4.4 and 5.3, review item
 B-1), and the views hold an early Liberty model at each corner beside
 the late one (integration notes section 11, review item V-2). Main's RTL
 and flow stages are those of `0476fb6`, but for the functional ECO
-stage, which is no longer part of the flow (below), and the clock-pin
-slew repair stage, which follows the timing ECO stage since r30 (run
-r31, below). Its verdict:
+stage, which is no longer part of the flow (below). Its verdict:
 
     SIGNOFF FAIL hfe (not signed off): 25 passed; failed: clocks; open: slack
 
@@ -56,11 +54,17 @@ picture are r30's.
   over 60 ps, the worst 112.6 ps at `u_ctx_ctrl.buf_residue[83]/CLK`,
   the single far load of a leaf buffer behind an entry clock gate, 134
   um away. Nine clock pins near the residue macros exceed 50 ps (run
-  record r30, section 5). r25's worst was 31.0 ps. A clock-pin slew
-  repair stage now follows the timing ECO stage (`make clock-eco`,
-  specification section 10.6); run r31 takes r30's routed database
-  through it, the final stage, the views and sign-off, and was running
-  when this was written.
+  record r30, section 5). r25's worst was 31.0 ps. Run r31
+  (`runs/r31_clock_slew_eco.rst`) tried a repair on r30's routed
+  database: a clock buffer halfway along each of the eight wires, only
+  the split nets routed again. The detailed router, started on the
+  routed database, did not converge (1,774 and 1,546 markers after its
+  first two iterations of 31 minutes, 1,533 of them metal spacing on M1
+  and M2) and stopped in its third with DRT-1231 on a pin of an
+  untouched net, so the repair is not in the flow. Its scripts,
+  `flow/clock_eco.tcl` and `flow/clock_eco_timing.tcl`, stay in the
+  tree outside the build and CI; they run at commit `3c50068` as `make
+  clock-eco`.
 - **Clock tree targets** (`make check-clock-tree`): insertion delay met
   at every corner; skew 114.4, 104.1 and 98.2 ps and gate lead 166.4,
   137.6 and 120.8 ps at SS, TT and FF against 60, 45 and 38 ps; two
@@ -121,8 +125,8 @@ The table gives run r30's figures unless a row says otherwise.
 
 The open items are listed with their figures in `signoff/pending`:
 `hfe:slack` and the project's own `clock-tree`. The clock-pin slew
-failure is not listed there: it is a failure of r30's tree, not a
-target missed after attempts. The sign-off command measures clock-pin
+failure is not listed there: it is a failure of r30's tree, with one
+repair tried (r31), not a target missed after three attempts. The sign-off command measures clock-pin
 slew itself; the project has no clock slew script of its own.
 
 ## Tools
@@ -173,7 +177,6 @@ cores and the flow the rest.
 | `make views` | hand-off views in `build/views/`: netlists, SPEF, Liberty at SS, TT and FF, LEF abstract, standalone SDC of each mode, GDS |
 | `make signoff` | everything to GDS, the views, the project's own checks and `signoff run signoff/hfe.toml`; `DRT_END_ITER=N` makes N (counted from 0) the detailed router's last iteration (default 64), `DRT_THREADS` sets the router's threads (default `THREADS`), `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make eco` | setup repair on the extracted wires of the routed database by threshold-flavour swaps alone, no wire touched (`build/pnr/5_3_eco.odb`, specification section 10.6); `make signoff` runs it between routing and the final stage |
-| `make clock-eco` | clock-pin slew repair on the timing ECO's database: each clock pin over `CLOCK_ECO_SLEW_PS` (default 50) at TT gets a clock buffer halfway along its wire, and the split nets are routed again (`build/pnr/5_4_clock_eco.odb`, specification section 10.6); `make signoff` runs it before the final stage |
 | `make check-clock-tree` | insertion delay, skew, gate lead and SRAM clock arrivals of the final database at SS, TT and FF against specification section 10.5 (`make check-clock-tree-bad` shows it failing on a faulty copy) |
 | `make views-check` | standalone SDC views and Liberty models timed against the flat block, and the hand-off check of approved cells and reserved M7 tracks on the final database, netlist and abstract (`make views-check-bad` shows each failing on its faulty input) |
 | `make equiv` | register-paired induction proof of the RTL against a reference commit (`EQUIV_GOLD`, the header stage's residue mend `8a93431`); `make equiv-bad` shows it failing on a faulty copy |
@@ -197,7 +200,7 @@ only when the content of its inputs changes.
 | `tests/` | four-state reset simulation, scan shift testbench and test inputs |
 | `model/` | Murphi models |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | synthesis and OpenROAD scripts, one for each stage, and the view scripts; `func_eco.tcl` and `func_eco_cones.tcl` are a functional ECO that no target runs now (they run at commit `1fe6715` as `make func-eco FUNC_ECO_BASE=DB`, run r29) |
+| `flow/` | synthesis and OpenROAD scripts, one for each stage, and the view scripts; `func_eco.tcl` and `func_eco_cones.tcl` are a functional ECO that no target runs now (they run at commit `1fe6715` as `make func-eco FUNC_ECO_BASE=DB`, run r29), and `clock_eco.tcl` and `clock_eco_timing.tcl` a clock-pin slew repair that no target runs now (at commit `3c50068` as `make clock-eco`, run r31) |
 | `scripts/` | approved cell list, bump feed points and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review, models |
