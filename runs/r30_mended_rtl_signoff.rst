@@ -23,9 +23,8 @@ It stopped with the session during its timing ECO stage, and was started
 again with the same command in the same clone; the stages through
 detailed routing were kept by their hashes, and the timing ECO ran again
 from the routed database. Main's flow differs from ``0476fb6`` only in
-that the functional ECO stage is no longer part of ``flow/pnr.mk`` and
-the detailed route reads the global-route database by its name again
-(the same database here).
+that the functional ECO stage is no longer part of ``flow/pnr.mk``; every
+stage script that r30 ran is unchanged, so its stage hashes hold.
 
 1. Synthesis and placement
 ==========================
